@@ -1,0 +1,288 @@
+Interface
+=========
+
+This chapter gives what is seen at the ports and registers of
+``madrone_tcd``, fully enough to verify the block from it. A transfer on a
+valid/ready interface takes place at a rising clock edge at which both are
+high. All outputs come from registers.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 115 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - south
+     - core reset, active low, asynchronous at the pin
+   * - ``ctl_clk``
+     - in
+     - 1
+     -
+     - north
+     - control clock, 57.5 MHz, rising edges aligned with every second ``core_clk`` edge
+   * - ``ctl_rst_n``
+     - in
+     - 1
+     - ctl_clk
+     - north
+     - control reset, active low, asynchronous at the pin
+   * - ``sym_valid``
+     - in
+     - 1
+     - core_clk
+     - west
+     - symbol stream valid
+   * - ``sym_ready``
+     - out
+     - 1
+     - core_clk
+     - west
+     - symbol stream ready
+   * - ``sym_data``
+     - in
+     - 32
+     - core_clk
+     - west
+     - eight 4-bit distance metrics, ``D[k]`` in bits ``4k+3`` to ``4k``
+   * - ``sym_last``
+     - in
+     - 1
+     - core_clk
+     - west
+     - marks the 1,024th symbol of a frame
+   * - ``dec_valid``
+     - out
+     - 1
+     - core_clk
+     - east
+     - decision stream valid
+   * - ``dec_ready``
+     - in
+     - 1
+     - core_clk
+     - east
+     - decision stream ready
+   * - ``dec_data``
+     - out
+     - 16
+     - core_clk
+     - east
+     - decisions of eight symbols, symbol ``8b + i`` of beat ``b`` in bits ``2i+1`` to ``2i``
+   * - ``dec_last``
+     - out
+     - 1
+     - core_clk
+     - east
+     - marks the 128th beat of a frame
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[7:0]``
+     - in, out, in
+     -
+     - ctl_clk
+     - north
+     - AXI4-Lite write address
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ctl_clk
+     - north
+     - AXI4-Lite write data
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     -
+     - ctl_clk
+     - north
+     - AXI4-Lite write response
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[7:0]``
+     - in, out, in
+     -
+     - ctl_clk
+     - north
+     - AXI4-Lite read address
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ctl_clk
+     - north
+     - AXI4-Lite read data
+   * - ``irq``
+     - out
+     - 1
+     - ctl_clk
+     - north
+     - interrupt, active high, level
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - south
+     - 1 in every test mode; selects the reset pins in place of the synchronized resets
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable; also the clock gates' test enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8
+     - chain's clock
+     - south
+     - scan chains 0 to 6 on core_clk, chain 7 on ctl_clk
+
+In the RTL ``scan_out`` is tied low and ``scan_in`` is not read. The flow
+stitches the chains. In functional use ``scan_mode`` and ``scan_en`` must
+be low.
+
+Symbol input
+------------
+
+A frame is 1,024 symbols, sent in order, with ``sym_last`` on the last one.
+The block accepts one symbol per cycle while it loads, and ``sym_ready``
+stays low while the symbol RAMs hold a frame that is not yet decoded, while
+``CTRL.enable`` is clear between frames, and while the core domain is in
+reset. The source may stall at any time.
+
+The load unit counts the symbols of a frame from 0.
+
+* ``sym_last`` on symbol 1023: normal end of frame.
+* Symbol 1023 without ``sym_last``: ``ERROR_COUNT`` is incremented, and the
+  frame is decoded as usual. The next symbol starts a new frame.
+* ``sym_last`` on symbol ``k < 1023``: ``ERROR_COUNT`` is incremented, the
+  ``k + 1`` symbols received are dropped, and the next symbol starts a new
+  frame.
+
+``CTRL.enable`` is sampled only between frames: clearing it during a load
+stops the load after the frame in progress.
+
+Decision output
+---------------
+
+After the twelfth half-iteration the block sends 128 beats of 16 bits,
+``dec_last`` on the last one. ``dec_data`` and ``dec_last`` hold while
+``dec_valid`` is high and ``dec_ready`` low. The sink may stall at any
+time. The next frame's symbols load while the output is stalled, but its
+decoding starts only after the last beat of the previous frame has been
+accepted, so a stalled sink stops the block after at most one loaded frame.
+
+Throughput
+----------
+
+With the source always valid and the sink always ready, the interval
+between the first accepted symbols of consecutive frames is 1,024 load
+cycles plus 12 half-iterations of ``512 + W + 13`` cycles plus the frame
+sequencing, at most 7,600 core_clk cycles (31 Mb/s at 115 MHz). The
+testbench's workload run measures it.
+
+Registers
+---------
+
+The registers are on ctl_clk. Addresses are byte addresses, and the two
+lowest address bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4D54_4344
+     - block identifier
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``enable``: accept frames; bit 1 ``irq_enable``
+   * - 0x08
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - bit 0 ``frame_done`` (W1C, core-held), bit 1 ``busy``, bit 2 ``loading``, bit 3 ``decoding``, bit 4 ``sending``
+   * - 0x0C
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - bits 15:0, frames whose last beat was accepted, wrapping (core-held)
+   * - 0x10
+     - ``ERROR_COUNT``
+     - RO
+     - 0
+     - bits 15:0, misplaced or missing ``sym_last``, saturating at 0xFFFF (core-held)
+   * - 0x14
+     - ``SCRATCH``
+     - RW
+     - 0
+     - bits 31:0, no effect on the block
+
+Bits not listed read as zero and ignore writes. ``s_axi_wstrb`` selects the
+bytes written. A read or write of an address above 0x14 gets ``SLVERR``
+(``2'b10``), reads return zero, and writes have no effect. Every other
+access gets ``OKAY``.
+
+``busy`` is set while the core loads, decodes or sends a frame, and is the
+OR of ``loading``, ``decoding`` and ``sending``. ``frame_done`` is set when
+the last beat of a frame is accepted, and ``irq`` is high while both
+``frame_done`` and ``irq_enable`` are set.
+
+``frame_done`` is held in the core domain. Writing 1 to it clears it
+through a level handshake with the core, and the write response comes only
+after the core has cleared it. A read accepted after that response returns
+``frame_done = 0`` unless another frame has ended since. If a frame ends in
+the cycle of the clear, ``frame_done`` stays set.
+
+Concurrent requests
+-------------------
+
+* Read and write in one cycle: the read and write channels are independent.
+  A read accepted at the same edge as a write to the same register returns
+  the value from before the write.
+* Write address and write data may arrive in either order; the write takes
+  place when both have been accepted. The block accepts one write and one
+  read at a time: ``s_axi_awready`` and ``s_axi_wready`` stay low until
+  ``s_axi_bvalid`` has been accepted, and ``s_axi_arready`` stays low until
+  ``s_axi_rvalid`` has been accepted.
+* ``CTRL`` written while the core decodes: ``enable`` acts at the next frame
+  boundary, ``irq_enable`` at once. ``SCRATCH`` can be written at any time.
+* W1C of ``frame_done`` while a clear is still in progress: the write
+  waits for the handshake like the first.
+
+Resets
+------
+
+Each reset pin is asserted and released through a two-stage synchronizer
+of its own clock, so each domain enters and leaves reset on its own clock
+edge, two edges after the pin changes. Both clocks must run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``core_rst_n`` low alone
+     - the frame in progress is dropped; ``sym_ready``, ``dec_valid`` and ``dec_last`` are low from the second core_clk edge after the pin falls until two edges after it rises; ``STATUS`` reads ``busy = 0``, ``frame_done = 0``; ``FRAME_COUNT`` and ``ERROR_COUNT`` read zero. The control domain and its registers are unaffected. A W1C in progress completes.
+   * - ``ctl_rst_n`` low alone
+     - every AXI ready and valid and ``irq`` is low from the second ctl_clk edge after the pin falls until two edges after it rises; ``CTRL`` and ``SCRATCH`` return to zero, so the core finishes the frame in progress (load, decode and output) and then accepts no new frame; ``frame_done``, ``FRAME_COUNT``, ``ERROR_COUNT`` and the ``busy`` bits are held by the core and survive; ``irq`` stays low after release because ``irq_enable`` is clear.
+   * - first cycle after release
+     - a symbol, a decision beat or an AXI request in the first cycle after a release is handled as in any other cycle.
+
+In scan mode (``scan_mode = 1``) the reset pins drive the domains directly.
