@@ -271,7 +271,9 @@ Resets
 
 Each reset pin is asserted and released through a two-stage synchronizer
 of its own clock, so each domain enters and leaves reset on its own clock
-edge, two edges after the pin changes. Both clocks must run during reset.
+edge, two edges after the pin changes. Both clocks must run during reset,
+and a reset pin must stay low across at least three rising edges of its own
+clock, because a shorter pulse may be missed.
 
 .. list-table::
    :header-rows: 1
@@ -279,9 +281,9 @@ edge, two edges after the pin changes. Both clocks must run during reset.
    * - event
      - outcome
    * - ``core_rst_n`` low alone
-     - the frame in progress is dropped; ``sym_ready``, ``dec_valid`` and ``dec_last`` are low from the second core_clk edge after the pin falls until two edges after it rises; ``STATUS`` reads ``busy = 0``, ``frame_done = 0``; ``FRAME_COUNT`` and ``ERROR_COUNT`` read zero. The control domain and its registers are unaffected. A W1C in progress completes.
+     - the frame in progress is dropped; ``sym_ready``, ``dec_valid`` and ``dec_last`` are low from the second core_clk edge after the pin falls until two edges after it rises; ``STATUS`` reads ``busy = 0``, ``frame_done = 0``; ``FRAME_COUNT`` and ``ERROR_COUNT`` read zero. The control domain and its registers are unaffected. A W1C of ``frame_done`` in progress, or accepted during the reset, gets its write response after the core's release.
    * - ``ctl_rst_n`` low alone
-     - every AXI ready and valid and ``irq`` is low from the second ctl_clk edge after the pin falls until two edges after it rises; ``CTRL`` and ``SCRATCH`` return to zero, so the core finishes the frame in progress (load, decode and output) and then accepts no new frame; ``frame_done``, ``FRAME_COUNT``, ``ERROR_COUNT`` and the ``busy`` bits are held by the core and survive; ``irq`` stays low after release because ``irq_enable`` is clear.
+     - every AXI ready and valid and ``irq`` is low from the second ctl_clk edge after the pin falls until two edges after it rises; ``CTRL`` and ``SCRATCH`` return to zero, so the core finishes the frame in progress (load, decode and output) and then accepts no new frame; ``frame_done``, ``FRAME_COUNT``, ``ERROR_COUNT`` and the ``busy`` bits are held by the core and survive; ``irq`` stays low after release because ``irq_enable`` is clear. An AXI transaction in flight when the reset is asserted is dropped without a response.
    * - first cycle after release
      - a symbol, a decision beat or an AXI request in the first cycle after a release is handled as in any other cycle.
 

@@ -195,19 +195,19 @@ three cycles later). It reads only while no half-iteration runs.
 Metric crossing (``tcd_metric_crossing``)
 -----------------------------------------
 
-It holds ``F[0]``, ``F[1]``, ``B[0]`` and ``B[1]``. Engine 0's
-``alpha_end`` is written into ``F[c]`` when it arrives. Engine 1's
+It holds ``F[0]``, ``F[1]``, ``B[0]`` and ``B[1]``. Engine 1's
 ``beta_start`` arrives early in the half-iteration, while engine 0 still has
 to read the old ``B[c]``, so it waits in a staging register and is written
-into ``B[c]`` on ``half_done``. Both outputs read zero in half-iterations 0
-and 1.
+into ``B[c]`` on ``half_done``. Engine 0's ``alpha_end`` is staged the same
+way, which keeps ``alpha_init`` stable for the whole half-iteration. Both
+outputs read zero in half-iterations 0 and 1.
 
 Frame control (``tcd_control``)
 -------------------------------
 
 The load unit fills the symbol RAMs when ``CTRL.enable`` is set and the
-RAMs hold no frame. Decoding starts once a frame is loaded and the output
-unit has read the last decision of the previous frame. Half-iteration
+RAMs hold no frame. Decoding starts once a frame is loaded and the last
+beat of the previous frame has been accepted on ``dec_``. Half-iteration
 ``h + 1`` starts in the cycle after ``half_done`` of ``h``. When the
 twelfth half-iteration ends, the symbol RAMs are free for the next load and
 the output unit starts.

@@ -1,0 +1,15 @@
+Madrone-TCD
+===========
+
+Madrone-TCD is the turbo-TCM decoder of the return link, hardened as one
+flat block on IHP SG13G2 at 115 MHz.
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   algorithm
+   microarchitecture
+   interface
+   integration
+   design_review

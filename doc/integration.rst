@@ -1,0 +1,257 @@
+Integration notes
+=================
+
+Madrone-TCD reaches the chip as one hard macro on IHP SG13G2, a rectangle
+about 1,958 um wide and 1,306 um tall with a square left free at its
+northeast corner for the chip's process and temperature monitor. Place it
+in R0, so that the symbol pins face the demodulator on the west edge and
+the decision pins face the framer on the east edge. The block runs on
+``core_clk`` (115 MHz) and ``ctl_clk`` (57.5 MHz) from one source, takes
+its supply from the chip's TopMetal2 straps through its own TopMetal1
+straps, and uses no layer above TopMetal1.
+
+Nothing of the block is built yet. The outline, the keep-out and the pin
+positions below are the estimates of ``specification.rst`` and stay so
+until RTL freeze. The views, the ``make views`` target and every figure
+that a run gives are still to come, and this chapter names the run that
+made each figure once it exists.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the routed and signed-off database
+into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - content
+     - status
+   * - GDS
+     - ``madrone_tcd.gds``
+     - the full layout with fill, SRAM macros merged
+     - not yet built
+   * - LEF
+     - ``madrone_tcd.lef``
+     - outline, signal pins, TopMetal1 supply pins and obstructions on Metal1 to TopMetal1, none over the keep-out
+     - not yet built
+   * - Liberty
+     - ``madrone_tcd_slow_1p08V_125C.lib``, ``madrone_tcd_typ_1p20V_25C.lib``, ``madrone_tcd_fast_1p32V_m40C.lib``
+     - timing and power at the ports, at the three corners
+     - not yet built
+   * - netlist
+     - ``madrone_tcd.v``
+     - the final netlist with the stitched scan chains
+     - not yet built
+   * - SPEF
+     - ``madrone_tcd_max.spef``, ``madrone_tcd_min.spef``
+     - parasitics extracted from the final layout, for the slow and the fast corner
+     - not yet built
+   * - SDC
+     - ``madrone_tcd_func.sdc``, ``madrone_tcd_shift.sdc``
+     - the block's constraints in each mode, with the port budgets below
+     - not yet built
+   * - slice report
+     - ``bit_slices.rpt``
+     - the scripted registers found outside their bit-slice column (target 0)
+     - not yet built
+
+Clocks
+------
+
+``core_clk`` is the channelizer's sample clock divided by four, and
+``ctl_clk`` comes from the same source at half its rate. Each rising edge
+of ``ctl_clk`` must arrive at the block's pin together with every second
+rising edge of ``core_clk``. The block times every path between the two
+clocks as a synchronous path, so their phase relation is part of its
+timing.
+
+You must balance the two clock trees of the chip, the divider that makes
+``ctl_clk`` included, so that the aligned rising edges reach the two pins
+within 100 ps of each other at every corner. The block is timed with
+exactly that 100 ps as extra setup and hold uncertainty on the paths
+between the two clocks, and no more. Inside the block, its own tree
+balances ``ctl_clk`` against ``core_clk``. The timing arcs of the Liberty
+views start at the clock pins, so the block's internal clock latency is
+part of them and you balance the chip's trees to the pins.
+
+In the test modes both clock pins run at 25 MHz. Drive them from the same
+test clock, with aligned edges, because capture uses the functional paths
+between the domains.
+
+Resets
+------
+
+``core_rst_n`` and ``ctl_rst_n`` are active low and asynchronous at the
+pins. Each one passes through a two-stage synchronizer of its own clock,
+so a domain enters and leaves reset two rising edges after its pin
+changes. Both clocks must run while either reset pin is low. Hold a reset
+pin low across at least three rising edges of its own clock, since a
+shorter pulse may be missed.
+
+Either reset may be asserted alone, and the two may be released in any
+order. ``interface.rst`` (Resets) gives what each does at the ports and
+registers. In the test modes (``scan_mode = 1``) the reset pins reach the
+flip-flops directly, so keep both high during shift and capture except to
+reset the block.
+
+Supply
+------
+
+The block has two supply nets, ``VDD`` and ``VSS`` at 1.2 V. Its supply
+pins are vertical TopMetal1 straps, 4 um wide, one of each net every
+100.8 um across the whole block except the keep-out. The block draws nothing
+on TopMetal2.
+
+Your TopMetal2 straps run horizontally across the block and join its
+TopMetal1 straps of the same net with TopVia2 at every crossing. The block
+assumes one ``VDD`` and one ``VSS`` strap of the chip every 100 um over its
+whole height. Its sign-off feeds the grid only at those crossings, and its
+IR figure holds for that pitch. If your straps are sparser, the block's
+IR run must be repeated with your pitch before hand-off.
+
+The block's static IR drop is limited to 3% of the supply per rail,
+counted from those crossings down to its cells. The drop of the chip's own
+grid down to the crossings adds to it, so the chip's IR budget must set
+aside the block's 3%. The block draws about 50 mA per rail (estimate before
+synthesis, replaced by the sign-off power run).
+
+Keep-out
+--------
+
+The keep-out is a square at the block's northeast corner, one fifth of the
+block height on a side (about 261 um). The block places no cells, routes
+no wire and draws no supply shape on Metal1 to TopMetal1 in it. The LEF
+leaves the square free of obstructions on every layer and gives the
+block's outline as the rectangle less the square, so you can place the
+monitor there and route to it. Your TopMetal2 straps may cross it.
+
+Scan
+----
+
+Every flip-flop of the block is a scan flip-flop, stitched into eight
+chains. No chain crosses a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - pins
+     - length (estimate before synthesis)
+   * - 0 to 6
+     - ``core_clk``
+     - ``scan_in[0..6]``, ``scan_out[0..6]``
+     - about 940 each, balanced within one flip-flop
+   * - 7
+     - ``ctl_clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - about 150
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - 115 MHz and 57.5 MHz
+   * - shift
+     - 1
+     - 1
+     - both at 25 MHz
+   * - capture
+     - 1
+     - 0
+     - both at 25 MHz
+
+In functional use you must tie ``scan_mode`` and ``scan_en`` low.
+``scan_en`` is also the test enable of the block's clock gates, and the
+block buffers it inside. A full load of the longest chain takes about
+940 shift cycles, 38 us at 25 MHz (estimate).
+
+Port budgets
+------------
+
+The budgets hold in both modes. The input budget is the part of the cycle
+that your logic may use before the block's pin. The block's outputs are
+valid at the pin no later than the time given after the clock edge, so
+your side gets the output budget for its wires and setup. Minimum input
+and output delays are 0 ns, so your side must meet its own hold with
+inputs that the block may change right after the clock edge. The block is
+timed for inputs driven by ``sg13g2_buf_4`` or stronger and for at most
+the load given on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - clock
+     - your input budget
+     - block output valid after
+     - load
+   * - ``sym_*``
+     - west
+     - ``core_clk``
+     - 3.8 ns
+     - 4.89 ns
+     - 10 fF
+   * - ``dec_*``
+     - east
+     - ``core_clk``
+     - 3.3 ns
+     - 5.39 ns
+     - 20 fF
+   * - ``s_axi_*``, ``irq``
+     - north
+     - ``ctl_clk``
+     - 8.3 ns
+     - 9.09 ns
+     - 20 fF
+   * - ``scan_*``, shift
+     - south
+     - the chain's clock at 25 MHz
+     - 12 ns
+     - 28 ns
+     - 20 fF
+   * - ``scan_*``, functional
+     - south
+     - ``core_clk`` (chains 0 to 6), ``ctl_clk`` (chain 7)
+     - 2.6 ns, 5.2 ns
+     - 6.08 ns, 12.17 ns
+     - 20 fF
+
+``sym_ready`` has the same budget as the symbol inputs, because the
+demodulator abuts the block and its flip-flops sample ``sym_ready``
+directly.
+
+Pins
+----
+
+The signal pins are on Metal3 on the west and east edges and on Metal2 on
+the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - position (estimate)
+   * - west
+     - ``sym_*``
+     - at mid-height, beside the load unit
+   * - east
+     - ``dec_*``
+     - on the centre line, at the extrinsic channel
+   * - north
+     - ``s_axi_*``, ``irq``, ``ctl_clk``, ``ctl_rst_n``
+     - above the register block, west of the keep-out
+   * - south
+     - ``scan_*``, ``core_clk``, ``core_rst_n``
+     - in the east column, east of the NII RAM

@@ -1,0 +1,773 @@
+Madrone-TCD specification
+=========================
+
+Madrone-TCD is the turbo-TCM decoder of the return link in the regenerative
+satellite modem. The modem has one decoder, which serves the return-link
+carriers in turn. It takes a frame of 1,024 8-PSK symbols as distance
+metrics, decodes it in six iterations and sends the 2,048 decided
+information bits on. The block is hardened on IHP SG13G2 as one hard macro
+of about 33,000 standard cells and eight SRAM macros, at 115 MHz. It is
+placed flat, so its own timing is the flat timing and no level below it
+has a budget of its own.
+
+Each symbol carries two information bits and one parity bit. Even symbols
+carry the parity of constituent encoder 1 and odd symbols that of encoder
+2. Both encoders are the same 8-state recursive systematic code, and
+encoder 2 sees the symbols through the quadratic permutation
+``pi(x) = (31 x + 64 x^2) mod 1024``, which maps even positions to even
+ones. You find the arithmetic, bit for bit, in ``algorithm.rst``, the
+modules, instance names and unit interfaces in ``microarchitecture.rst``,
+and what is seen at the ports and registers in ``interface.rst``. This
+chapter sets the targets and derives the budgets, the floorplan, the clocking
+and the power grid from them.
+
+The decoder is a parallel max-log-MAP decoder with two engines, each of
+which owns half the frame. It uses forward-backward scheduling, a scaled
+extrinsic and next-iteration initialization of the backward recursions,
+the three fixed choices of "Architectural Comparison Model for
+Area-Efficient PMAP Turbo-Decoders", Section II-A. The scaling factor is
+3/4, rounded toward minus infinity. Each engine works window by window, as
+in the sliding-window decoding of "FPGA Implementation of Turbo Decoder for
+IDMA Scheme" (section Decoding Process Using Sliding Window), and its soft
+output is pipelined behind the state-metric loop, as in the pipelined LLR
+computation unit of the same paper (section LLR Computation Unit).
+
+Targets
+-------
+
+Timing targets hold at the slow corner with on-chip variation. Hold is
+checked at the slow and the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - target
+   * - ``core_clk``
+     - 115 MHz (8.695 ns), the channelizer's sample clock divided by four
+   * - ``ctl_clk``
+     - 57.5 MHz (17.390 ns), from the same source, rising edges aligned with every second ``core_clk`` rising edge
+   * - clock uncertainty
+     - 250 ps for setup and 50 ps for hold, in every mode
+   * - on-chip variation
+     - 5% derate, early and late, on cells and nets
+   * - corners
+     - slow 1.08 V 125 C (setup and hold), typical 1.2 V 25 C (power and IR drop), fast 1.32 V -40 C (hold)
+   * - modes
+     - ``func``, and ``shift`` (scan shift at 25 MHz). Full scan, with clock gates on both engines.
+   * - port budgets
+     - see the table below
+   * - outline
+     - a rectangle 1.5 times as wide as it is tall, at 54% starting utilization, fixed at RTL freeze
+   * - keep-out
+     - a square at the northeast corner, one fifth of the block height on a side, for the chip's process and temperature monitor. No cells and no routing below TopMetal2.
+   * - layers
+     - Metal1 to TopMetal1 for signals and supply. TopMetal2 belongs to the chip.
+   * - static IR drop
+     - at most 3% per rail
+   * - throughput
+     - a frame in at most 7,600 ``core_clk`` cycles, load and six iterations included (31 Mb/s)
+   * - bit slices
+     - no scripted register outside its column after routing
+   * - size
+     - about 33,000 standard cells
+
+The kit's SRAM macros have no fast view at -40 C. The fast corner
+therefore takes their 1.32 V -55 C Liberty with the cells' 1.32 V -40 C
+Liberty, which is the nearest pair the kit offers.
+
+The port budgets hold in both modes. Minimum input and output delays are
+0 ns, every input is driven by ``sg13g2_buf_4``, and the load stands for
+the capacitance outside the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - ports
+     - clock
+     - input delay
+     - output delay
+     - load
+   * - symbols
+     - west, mid-height
+     - ``sym_valid``, ``sym_ready``, ``sym_data[31:0]``, ``sym_last``
+     - core_clk
+     - 3.8 ns
+     - 3.8 ns
+     - 10 fF
+   * - decisions
+     - east, on the centre line
+     - ``dec_valid``, ``dec_ready``, ``dec_data[15:0]``, ``dec_last``
+     - core_clk
+     - 3.3 ns
+     - 3.3 ns
+     - 20 fF
+   * - control
+     - north, west of the keep-out
+     - ``s_axi_*``, ``irq``, ``ctl_clk``, ``ctl_rst_n``
+     - ctl_clk
+     - 8.3 ns
+     - 8.3 ns
+     - 20 fF
+   * - scan
+     - south, east of the NII RAM
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_mode``, ``core_clk``, ``core_rst_n``
+     - the chain's clock
+     - 30% of the period
+     - 30% of the period
+     - 20 fF
+
+``sym_ready`` gets the same 3.8 ns as the symbol inputs because the
+demodulator abuts the block. The scan pins keep their budget in ``func``
+as well (2.6 ns against ``core_clk``, 5.2 ns against ``ctl_clk``, 12 ns in
+``shift``), so that every port has a setup and a hold check in every mode
+(DR-6).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - ``u_load``
+     - core
+     - accepts the symbol stream and writes each symbol at its natural address and at ``pi_inv`` of it into the four symbol RAMs
+   * - ``u_engine0``, ``u_engine1``
+     - core, gated
+     - branch metrics, forward and backward state metrics, window buffers, soft output and NII RAM of one half of the frame
+   * - ``u_crossing``
+     - core
+     - the forward and backward metric words that cross between the engines
+   * - ``u_crossbar``
+     - core
+     - interleaver addresses and the 2x2 routes between the engines and the extrinsic RAMs
+   * - ``u_output``
+     - core
+     - reads the decisions in natural order and packs eight per ``dec_data`` beat
+   * - ``u_control``
+     - core
+     - frame sequencing, half-iteration and window counters, core-held status
+   * - ``u_registers``
+     - ctl
+     - AXI4-Lite slave, register file and interrupt
+   * - ``u_core_reset``, ``u_ctl_reset``
+     - own
+     - reset synchronizers
+
+The radix-4 state-metric update closes in one cycle by construction. Its
+loop is the add, the four-way compare-select and the 9-bit modulo wrap for
+eight states. The compare-select uses the parallel form (six comparisons
+of the four candidates at once), estimated at about 6.2 ns at the slow
+corner against 8.1 ns for a two-level tree (estimate from cell delays, to
+be replaced by the first synthesis). The state-metric registers drive only
+their add-compare-select units and one staging register each. The window
+buffers and the soft output take their metrics from the staging registers,
+so that the loop carries no extra fan-out.
+
+The soft-output pipeline counts six clock edges from the backward
+state-metric register to the extrinsic RAM's write edge, against a limit of
+seven, and an assertion in the engine checks it for every offset (DR-2).
+Both engines run the same schedule, and ``pi(x + 512) = pi(x) + 512`` mod
+1024, so at every local offset the two engines address the same word in
+opposite extrinsic RAMs. The crossbar is therefore free of conflicts.
+
+Memories
+--------
+
+Every macro sits behind a wrapper module, which ties the BIST inputs off,
+``A_DLY`` and ``B_DLY`` high and the bit masks to ones, and holds the
+capture register of the read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - used
+     - use
+   * - ``u_symbol_ram_natural0/1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 512 x 32
+     - symbols 0 to 511 and 512 to 1023 in natural order
+   * - ``u_symbol_ram_interleaved0/1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 512 x 32
+     - the same symbols in interleaved order
+   * - ``u_extrinsic_ram0/1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 512 x 30
+     - extrinsics and decision of natural positions 0 to 511 and 512 to 1023. Port A reads and port B writes.
+   * - ``u_engine0/1.u_nii_ram``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 2 x ceil(512/W) x 64
+     - NII words, 8 states of 8 bits, one per window end and constituent
+
+The NII RAM holds 64 words, so W must be at least 16. Each symbol RAM has
+one writer (the load unit) and one reader (its engine), never in the same
+cycle. Each extrinsic RAM gets at most one read and one write per cycle,
+and within a half-iteration the read and the write address differ, because
+``pi mod 512`` is a bijection on 0 to 511.
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+The access times below are the ``A_DOUT`` ``cell_rise`` table of each
+macro's slow-corner Liberty in the kit
+(``RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib``,
+``RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib`` and
+``RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib``), read along its
+first row (clock transition 8 ps) from 0.8 fF to 64 fF of output load. The
+``cell_fall`` tables are lower. The capture register's setup is the
+largest value of the ``setup_rising`` tables of ``sg13g2_sdfrbpq_1`` pin D
+in ``sg13g2_stdcell_slow_1p08V_125C.lib`` for data transitions up to
+0.08 ns, which covers the macro's output transition at 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ns
+     - 1P 512x32
+     - 2P 512x32
+     - 1P 64x64
+   * - access, slow corner
+     - 6.38 to 6.52
+     - 6.56 to 6.70
+     - 5.15 to 5.29
+   * - upper value with 5% late derate
+     - 6.85
+     - 7.03
+     - 5.56
+   * - period less setup uncertainty (8.695 - 0.25)
+     - 8.445
+     - 8.445
+     - 8.445
+   * - setup of the capture register
+     - 0.36
+     - 0.36
+     - 0.36
+   * - slack left for the wire and the clock skew
+     - 1.24
+     - 1.05
+     - 2.53
+
+A gate or two of logic would take most of the two-port RAM's margin, so
+every RAM output is captured by a register placed at the macro's pins, with
+nothing in front of it. The capture registers take the macro's own clock
+branch, so that the derate acts only on the short part of the clock path
+that the macro and its register do not share. The access time rises with the clock transition at the macro.
+At 0.35 ns and 10 fF the two-port table gives 6.67 ns, still inside the
+upper value above, so the clock tree must keep the transition at every
+macro clock pin under 0.35 ns.
+
+Hold into the RAM inputs is larger at the slow corner than at the fast one.
+The ``hold_rising`` tables of the two-port macro give up to 1.06 ns at the
+slow corner and 0.43 ns at the fast corner for transitions up to 0.11 ns,
+against a clock-to-output of about 0.44 ns and 0.20 ns of
+``sg13g2_sdfrbpq_1`` at 23 fF. About 0.6 ns of delay must therefore go into
+each of the 430 or so driven RAM inputs, and hold repair runs at both
+corners. The channels beside the macro pins leave room for these cells.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``core_clk``
+     - ``ctl_clk``
+     - ``scan_mode``
+     - ``scan_en``
+     - resets
+   * - ``func``
+     - 8.695 ns
+     - 17.390 ns
+     - 0
+     - 0
+     - through the synchronizers
+   * - ``shift``
+     - 40.0 ns
+     - 40.0 ns
+     - 1
+     - 1
+     - pins drive the flip-flops directly
+
+Both clocks are defined on their ports with the same waveform origin, so
+each rising edge of ``ctl_clk`` coincides with every second rising edge
+of ``core_clk``. Paths between the two clocks are timed as synchronous paths.
+A path from either clock to the other gets one ``core_clk`` period in the
+worst case. These paths carry a further 100 ps of setup and hold
+uncertainty, which is the skew the chip may leave between the two clock
+pins (see ``integration.rst``). No multicycle path and no false path is
+planned inside a clock.
+
+Nothing crosses between the domains as a one-cycle pulse. A command from
+the register file is a level request that the core acknowledges with a
+level, and status crosses as levels or as sticky bits that the ctl side
+clears through the same handshake. Each side treats the other side's reset
+values as an idle request.
+
+The clock tree builds one tree for each clock and balances the
+``ctl_clk`` tree against the ``core_clk`` tree. Each engine's clock passes
+through one clock gate, and each window-buffer row has a gate of its own.
+The gates are ``sg13g2_slgcp_1`` behind a wrapper and take ``scan_en`` on
+their test enable.
+
+Reset scheme
+~~~~~~~~~~~~
+
+Each reset pin drives only the D input of the first stage of a two-stage
+synchronizer clocked by its own domain's clock (DR-5). The second stage's
+output is the domain reset, which reaches the asynchronous clear of every
+flip-flop in the domain. A domain therefore enters and leaves reset two
+rising edges after its pin changes. Every port and every level between
+the domains then changes only after a clock edge of its own domain, on
+paths that timing covers. A reset of one domain cannot disturb the other
+domain or a neighbour of the block. Both clocks must run while a reset pin
+is low.
+
+The path from each pin to its first stage is bounded to one period of that
+stage's clock, with the synchronizer as the written reason. In scan mode
+(``scan_mode = 1``) the reset pins replace the synchronized resets, and the
+sign-off configuration lists the reset crossings for ``func`` and gives
+``shift`` its own entry (DR-7).
+
+A reset of the core domain alone drops the frame in progress and holds
+``sym_ready`` and ``dec_valid`` low until its release. A reset of the ctl
+domain alone holds every AXI ready and valid low and returns ``CTRL`` to
+zero, so the core finishes the frame in progress and then stops. The
+status that the core holds survives a ctl reset (DR-8). ``interface.rst``
+(Resets) gives the full outcome of each case, which the testbench checks.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq``). There are eight
+chains, chains 0 to 6 on ``core_clk`` and chain 7 on ``ctl_clk``. No chain
+crosses a clock. The chains are stitched by placement. The stitch keeps
+each reset synchronizer as one segment in D order (first stage into
+second) and never ends a chain on a first stage (DR-7). Chains 0 to 6 are
+balanced to within one flip-flop. About 6,550 core flip-flops and 150 ctl
+flip-flops give chains of about 940 and 150 (estimate from the register
+count before synthesis).
+
+Cycle budget
+------------
+
+A half-iteration costs the engine's sub-frame plus one window, as in the
+throughput model of "Architectural Comparison Model for Area-Efficient
+PMAP Turbo-Decoders", Section II-D, for 12 half-iterations. One 8-PSK
+symbol is one radix-4 trellis step, so an engine takes one symbol per
+cycle. The forward recursion of window w+1 runs while the backward
+recursion and soft output of window w run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - load, one symbol per cycle
+     - 1,024
+   * - forward steps of one half-iteration
+     - 512
+   * - backward recursion of the last window
+     - W
+   * - fill: RAM read, capture, crossbar, branch metric
+     - 5
+   * - drain: backward register to the last RAM write, at the limit of seven edges
+     - 7
+   * - turnaround to the next half-iteration
+     - 1
+   * - one half-iteration
+     - 512 + W + 13 (541 at W = 16)
+   * - 12 half-iterations
+     - 6,300 + 12 W (6,492 at W = 16)
+   * - frame sequencing
+     - about 10 (estimate)
+   * - frame interval
+     - 7,334 + 12 W (7,526 at W = 16), limit 7,600
+
+The output of a frame (1,024 cycles, one decision read per cycle) runs
+while the next frame loads. The next frame's first half-iteration starts
+once that frame is loaded and the last beat of the previous frame has been
+accepted. The frame sequencing
+covers the start of the load, the output's last beat and the start of the
+first half-iteration.
+
+The limit gives ``12 W <= 266``, so W can be at most 22, which leaves two
+cycles (7,598). W of 23 or 24, which the requirements also allow, would need
+a shorter fill or drain, and none is planned. The NII RAM sets the lower
+bound of 16. The testbench's workload run measures the interval and prints
+``FIGURE frame_cycles N`` (sign-off figure ``bench_frame_cycles``).
+
+Size and outline
+----------------
+
+All figures in this section are estimates until the first synthesis, made
+from the register count and the library's cell areas. The first synthesis
+replaces them, and the run that gives each figure is then named here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - flip-flops
+     - about 6,700. The two engines hold 6,300, of which the forward-metric buffers are 2 x 1,152 and the branch-metric buffers 2 x 1,024.
+   * - standard cells
+     - about 29,000 at W = 16, against the planned 33,000
+   * - cell area, flip-flops at 63.5 um2 as scan flip-flops
+     - about 0.66 mm2 (0.43 mm2 of it flip-flops)
+   * - macro area
+     - 0.721 mm2 (exact, from the macros' LEF)
+   * - core at 54%
+     - (0.66 + 0.721) / 0.54 = about 2.56 mm2
+   * - outline at 1.5 to 1
+     - about 1,958 um wide and 1,306 um tall
+   * - keep-out
+     - about 261 x 261 um at the northeast corner
+
+Starting utilization is the area of the synthesized cells, with every
+flip-flop counted at the area of the scan flip-flop that replaces it, plus
+the area of the macros, over the core area including the keep-out. The
+outline is fixed at RTL freeze and then joins the sign-off limits.
+
+W is set within 16 to 22 once the first synthesis is in. A longer window
+gives the backward recursion a longer run-in and costs 136 flip-flops per
+engine and symbol of W. W is chosen to come nearest the planned 33,000 cells
+while the measured frame interval stays within 7,600 cycles. If the count
+is still off, the planned size is corrected here, and nothing is padded or
+cut.
+
+Floorplan
+---------
+
+Data flows from west to east. Symbols enter on the west edge, the engines
+fill the middle and the decisions leave on the east edge. Engine 1 is the
+mirror image of engine 0 about the horizontal centre line.
+
+.. code-block:: text
+
+     y=1306 +-----------+----------------------------+---------------+-------+
+            | int1   (S)| NII1 RAM (pins S)          | registers,    | keep- |
+            |  channel B|                            | soft output 1 | out   |
+            | nat1   (N)| engine 1                   +---------------+-------+
+     sym -> |           |                            | EXT1 RAM (pins S)     |
+            | load unit | - - - - centre line - - - -| crossbar, output      | -> dec
+            |           |                            | EXT0 RAM (pins N)     |
+            | int0   (S)| engine 0                   |                       |
+            |  channel A|                            | soft output 0         |
+            | nat0   (N)| NII0 RAM (pins N)          |                       |
+     y=0    +-----------+----------------------------+-----------------------+
+           x=0        ~440                         ~1238                   ~1958
+
+The coordinates are estimates that follow the outline estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west column (about 440 um)
+     - Each engine's two symbol RAMs face each other across a channel of about 100 um, which holds their capture registers, the engine's input select and the load unit's write registers. The load unit sits between the two pairs, at the symbol pins.
+   * - middle column (about 800 um)
+     - Engine 0 in the south half and engine 1 in the north half, with their branch metrics, both recursions, the bit-sliced window buffers and the staging registers. Each NII RAM runs along the die edge with its pins toward its engine. Each engine's data flows from west (branch metrics) to east.
+   * - east column (about 720 um)
+     - The two extrinsic RAMs face each other across a channel on the centre line, which holds their capture registers, the crossbar and the output unit, so the crossbar reaches both banks and both engines equally. The soft-output unit of engine 0 sits south of EXT0, and that of engine 1 north of EXT1 beside the register block (DR-9).
+
+The soft-output units stand in the east column because the middle column
+alone would start at about 65% density and reach about 75% after the
+clock tree and repair, which puts the bit slices at risk (DR-9). Their
+inputs, about 210 signals of alpha, gamma and beta staging, cross from the
+middle column in one register stage.
+
+Macros keep the orientation R0 (pins on the south edge) or MX (pins on the
+north edge), since their Metal2 signal pins and Metal4 supply pins are
+vertical. The floorplan script places every macro and every pin group by
+a query on instance and port names. Signal pins are on Metal3 on the west
+and east edges and on Metal2 on the north and south edges. Signals route
+on Metal2 to Metal5, and TopMetal1 carries only the grid. The control
+pins sit on the north edge above the register block, between the middle
+column and the keep-out, and the scan and ``core_clk`` pins on the south
+edge of the east column.
+
+The keep-out is a placement and routing blockage from Metal1 to TopMetal1
+over the square, with no grid shapes in it.
+
+Bit slices
+~~~~~~~~~~
+
+In each engine, one column per metric bit holds that bit of the
+state-metric registers, of the forward-metric window buffer and of the
+branch-metric window buffer. The columns run north to south, bit 0 to
+bit 8 from west to east. Their pitch is set by the add-compare-select loop,
+whose compare results cross all columns. Columns 0 to 7 hold
+16 + 16 W registers and column 8 holds 16 + 8 W, which makes 2,320
+scripted registers per engine at W = 16. Two scan flip-flops side by side
+(33.6 um) give 136 rows (514 um) at W = 16, within the 575 um or so between
+an NII RAM and the centre line. From W = 18 on, a column needs three
+flip-flops side by side. A script places these registers by name before global
+placement, and after routing the slice report counts every one outside its
+column. The target is zero.
+
+Density and redraw rule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Density is budgeted per region. Each region (the west column's channels and
+load unit, each engine, each soft-output unit, the crossbar channel and the
+register block) may fill at most 65% of its free area after placement and
+before the clock tree and repair. The floorplan script checks it and stops
+if a region is over.
+
+The west column, the engines' datapath (about 650 um) and the east column
+need a die at least about 1,800 um wide. If the first synthesis gives a
+narrower die, the floorplan is redrawn before placement work goes on
+(DR-10). Where the middle column is narrower than an NII RAM (784 um), the
+NII RAM may run east under EXT0 or up to the keep-out.
+
+Power grid and IR drop
+----------------------
+
+The grid has four levels and a finer Metal5 grid over the RAMs. The
+block's supply pins are its TopMetal1 straps, and nothing is drawn on
+TopMetal2. The chip feeds the block where its TopMetal2 straps cross the
+block's TopMetal1 straps, and sign-off feeds the grid at those crossings
+(``power.sources``) with the chip-strap pitch that ``integration.rst``
+states, 100 um for each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of each net
+     - reach
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - every row (3.78 um)
+     - the cell rails
+   * - Metal4
+     - vertical
+     - 3.0 um
+     - 100.8 um
+     - between macros
+   * - Metal5
+     - horizontal
+     - 2.2 um
+     - 60.48 um
+     - the whole core
+   * - Metal5 over the RAMs
+     - horizontal
+     - 2.0 um
+     - 15.12 um
+     - over every RAM, joined to its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins
+   * - TopMetal1
+     - vertical
+     - 4.0 um
+     - 100.8 um
+     - the whole core except the keep-out, as the block's supply pins
+
+The Metal4 and TopMetal1 pitches are multiples of the Metal4 track pitch
+(0.48 um), and both Metal5 pitches are multiples of the row height
+(3.78 um). The power is estimated at about 60 mW at 1.2 V, a
+third of it in RAM accesses (estimate before synthesis, to be replaced by
+the sign-off power run on the workload). That is 50 mA per rail, or
+20 mA/mm2 over the core less the keep-out. The derivation takes twice that
+density (40 mA/mm2) for the engines and the busy RAMs.
+
+The sheet and via resistances are the ``RESISTANCE`` values of the kit's
+technology LEF, ``libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef``: Metal1
+0.135 ohm/sq, Metal2 to Metal5 0.103 ohm/sq, TopMetal1 0.021 ohm/sq, Via1
+to Via4 20 ohm per cut and TopVia1 4 ohm per cut. Each strap segment is
+taken as fed from both ends with a uniform load. A strap of width w that
+collects a band p wide over a length L then drops ``J p R L^2 / (8 w)`` at
+its middle, with R the sheet resistance. The drops of the levels are added,
+which is pessimistic because their worst points do not coincide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - segment
+     - drop (mV)
+     - share of the 2% aim
+     - pitch the share allows
+   * - Metal1 rail and the via stack to Metal4 (6 cuts per level, 10 ohm)
+     - 100.8 um between Metal4 straps
+     - 0.21
+     - 6 mV
+     - Metal4 every 890 um
+   * - Metal4 strap and Via4 (24 cuts, 0.83 ohm)
+     - 60.48 um between Metal5 straps
+     - 0.27
+     - 6 mV
+     - Metal4 every 2,250 um
+   * - Metal5 strap and TopVia1 (8 cuts, 0.5 ohm)
+     - 100.8 um between TopMetal1 straps
+     - 0.27
+     - 8 mV
+     - TopMetal1 every 700 um
+   * - TopMetal1 strap
+     - 100 um between chip straps
+     - 0.03
+     - 4 mV
+     - chip straps every 1,200 um
+   * - total
+     -
+     - 0.8 (0.06% of 1.2 V)
+     - 24 mV (2%)
+     -
+
+The grid aims at 2% of the supply (24 mV), shared out between the levels
+as in the table, so that the 3% limit (36 mV) keeps a third in reserve.
+Every share allows straps several times sparser than the ones chosen, so
+the drop does not size this grid. Three other rules do:
+
+* The RAMs' supply pins are bands on Metal4 rather than full-height
+  straps. The shortest is the ``VDDARRAY!`` band of the 64x64 RAM,
+  18.89 um tall. With 15.12 um between straps of one net and 2 um of width,
+  every band has at least one whole Metal5 strap of its net across it.
+* The TopMetal1 pitch matches the assumed chip-strap pitch, so every
+  cell of about 100 um by 100 um has a feed of each net at its corners.
+* The Metal4 width is set by the current in the Via4 cuts. The same file
+  gives ``DCCURRENTDENSITY AVERAGE 0.4`` for Via1 to Via4 without a unit.
+  Read the stricter way, as mA per square micron of cut, a 0.19 um cut may
+  carry 14 uA. A crossing of a Metal4 and a Metal5 strap carries the
+  current of a 100.8 um by 60.48 um patch, 0.25 mA at the design density.
+  Its 24 cuts carry 10 uA each. A 2.2 um Metal4 strap would give 16 cuts
+  of 15 uA, over that reading.
+
+Every metal strap carries less than a tenth of its ``DCCURRENTDENSITY``
+(the largest is 0.12 mA in a Metal4 or Metal5 strap). The estimated drop of
+about 0.06% leaves the limit safe even if the power were several times the
+estimate. The sign-off IR run replaces this estimate, and its figure is
+then named here with the run.
+
+Verification
+------------
+
+The reference model (``model/tcd_model.py``, bit-exact to
+``algorithm.rst``) comes first. It writes the test vectors into
+``tests/cases/`` together with the script that generates them. Its own
+test, ``model/test_model.py``, shows the decoding gain (the bit error rate
+after the sixth iteration is lower than after the first, at an Es/N0 in
+the waterfall region that the test names) and runs the model's assertions
+of both spread bounds at every step.
+
+The self-checking testbench is written from ``interface.rst`` and this
+chapter, and the testbench and the RTL have different authors. It runs on
+the RTL and on the netlists, sees only the block's ports, compares every decision with the model and checks every
+register read. The runs below stay at twelve and take less than 40 s
+together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``test=workload``
+     - back-to-back frames with the source always valid and the sink always ready. It prints ``FIGURE frame_cycles N`` and gives the activity for the power run.
+   * - ``test=stalls`` (seeds 1 and 2)
+     - random valid and ready stalls on both streams
+   * - ``test=registers``
+     - every register and reset value, byte strobes, unmapped addresses, read and write of one register in the same cycle, write address and data in either order
+   * - ``test=core_reset``
+     - ``core_rst_n`` alone during a load and during decoding, with a symbol, a decision beat and an AXI access in the first cycle after the release
+   * - ``test=ctl_reset``
+     - ``ctl_rst_n`` alone while a frame decodes, with a ``STATUS`` read in the first cycle after the release
+   * - ``test=last_errors``
+     - misplaced and missing ``sym_last``, ``ERROR_COUNT`` and realignment
+   * - ``test=saturate``
+     - symbols that saturate the a priori values and drive both spread bounds
+   * - ``test=back_to_back``
+     - two frames of different content with no reset between them
+   * - ``test=enable``
+     - ``CTRL.enable`` cleared during a load and set again between frames, with ``irq`` on each frame's end
+   * - ``test=sink_stall``
+     - the sink stalled while the next frame loads, which holds the block after one loaded frame and checks when decoding may start
+   * - ``test=reset_output``
+     - ``core_rst_n`` alone while decisions are sent, and ``ctl_rst_n`` alone while a frame loads
+
+Debug runs outside this list may also compare every extrinsic write, through
+a probe bound to the crossbar. The sign-off runs do not reach inside the
+block.
+
+The other checks are these:
+
+* a short four-state simulation, in which no control output is unknown after reset
+* a scan shift simulation of the stitched netlist through every chain, in both clocks
+* gate-level simulation of the synthesized and the final netlist, from three random starts and from all ones (sign-off ``gatesim``)
+* mutants in CI from the first landing whose testbench passes, and coverage from RTL freeze on
+* equivalence of the last netlist of the CI flow with the RTL
+* the floorplan checker, which holds the placed design and the flow's settings to the utilization, keep-out, pin sides, macro orientation, scan chains and routing layers of this chapter
+* the slice report after routing
+
+CI runs ``signoff run --only lock,design,bench``, the flow through global
+placement, which fails on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply, the equivalence
+check, ``signoff run --early`` on the placed design and the floorplan
+checker. ``make signoff`` rebuilds the block from a clean checkout to GDS
+and runs ``signoff run signoff/madrone_tcd.toml`` with the scan shift
+simulation, the four-state simulation and the slice report. The block has
+no hierarchy of hardened parts, so no separate flat-timing check is needed.
+The block is signed off when that run gives ``SIGNOFF PASS`` and these
+scripts pass. Until then each miss stands in ``signoff/pending`` with its
+figure.
+
+None of these runs exists yet. ``design_review.rst`` lists the runs that
+cover each review finding and their status.
+
+Flow
+----
+
+The flow is OpenROAD-flow-scripts with the team's own Tcl for the
+floorplan, power grid, clock tree and repair as hooks. ``tools/README.rst``
+says which tool runs each step. Each stage saves its database, and the
+scripts find cells, macros and pins by query on their names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - synthesis
+     - registers kept as written (no merging of constant or equal registers), clock gates instantiated through their wrapper and kept, registers in their own polarity
+   * - floorplan
+     - outline and keep-out, macros placed by query with their orientation and halos, pins placed by query on the port prefixes to their edges and layers
+   * - bit-slice placement
+     - the scripted registers of both engines placed into their columns
+   * - scan swap
+     - every flip-flop replaced by its scan flip-flop
+   * - power grid
+     - the four levels above, cut around the keep-out
+   * - global placement
+     - with the bit-slice registers in place, then the density check per region
+   * - scan stitch
+     - eight chains by location, synchronizers kept as segments in D order
+   * - placement repair
+     - buffering and sizing, then legalization
+   * - clock tree
+     - both trees, capture registers on their macro's branch, and the SDC sourced again after the tree so that the clocks are propagated
+   * - timing repair
+     - setup at the slow corner, hold at the slow and the fast corner
+   * - global route
+     - signals on Metal2 to Metal5, with the keep-out blocked
+   * - detailed route
+     - then the slice report
+   * - fill
+     - filler cells and metal fill
+   * - ECO
+     - a script on the routed database, with any RTL or test change as a patch in ``eco/``
