@@ -118,7 +118,10 @@ wraps, and ``a`` counts as larger than ``b`` when ``(a - b) mod 512`` lies in
 1 to 255. This is exact because the spread of the metrics of one boundary,
 ``max_s M[s] - min_s M[s]``, never exceeds 158: every state reaches every
 other in two steps, and two branch metrics sum to at least -158. The model
-asserts the bound at every boundary. The model computes with unbounded
+asserts the bound at every boundary. The bound also holds one step after a
+loaded word, because every stored word was itself computed from an earlier
+vector. The compare-select compares candidates ``alpha + G``, whose spread
+reaches 158 + 79 = 237, which is still below 256. The model computes with unbounded
 integers, so its results equal the modulo hardware exactly while the bound
 holds.
 
@@ -187,7 +190,9 @@ At each time ``x`` of the engine, with ``a = alpha[x]`` and ``b = beta[x + 1]``:
    X(d)   = max(-64, floor(3 En(d) / 4))
 
 ``floor`` rounds toward minus infinity, so in hardware ``X`` is the
-arithmetic right shift by two of ``3 En``, saturated. The decision is the
+arithmetic right shift by two of ``3 En``, saturated. ``En`` takes 11 bits
+and ``3 En`` 13, but ``X`` is already -64 for every ``En`` of -85 or less,
+so the hardware may saturate earlier. The decision is the
 ``d`` with the largest ``L(d)``, the smallest ``d`` among equals.
 
 The word written at natural position ``n(x)`` holds ``X(0)`` in bits 6 to 0,
