@@ -1,0 +1,5 @@
+# Routing layers
+
+# Signals stay on Metal2 to Metal5; TopMetal1 carries the supply straps and TopMetal2 is the chip's.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3

@@ -1,0 +1,3 @@
+# Supply connections of new cells
+
+global_connect

@@ -1,0 +1,4 @@
+# Netlist of a stage
+
+read_db $::env(CHECK_ODB)
+write_verilog $::env(CHECK_VERILOG)
