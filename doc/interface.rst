@@ -235,12 +235,12 @@ lowest address bits are ignored.
      - bits 31:0, no effect on the block
 
 Bits not listed read as zero and ignore writes. ``s_axi_wstrb`` selects the
-bytes written. A read or write of an address above 0x14 gets ``SLVERR``
+bytes written. A read or write of an address of 0x18 or above gets ``SLVERR``
 (``2'b10``), reads return zero, and writes have no effect. Every other
 access gets ``OKAY``.
 
 ``busy`` is set while the core loads, decodes or sends a frame, and is the
-OR of ``loading``, ``decoding`` and ``sending``. ``frame_done`` is set when
+OR of ``loading``, ``decoding`` and ``sending``. ``loading`` is set from the first accepted symbol of a frame until its decoding starts, so it includes a loaded frame that waits for the previous frame's output, and it clears when an early ``sym_last`` drops the frame. ``frame_done`` is set when
 the last beat of a frame is accepted, and ``irq`` is high while both
 ``frame_done`` and ``irq_enable`` are set.
 
@@ -281,10 +281,10 @@ clock, because a shorter pulse may be missed.
    * - event
      - outcome
    * - ``core_rst_n`` low alone
-     - the frame in progress is dropped; ``sym_ready``, ``dec_valid`` and ``dec_last`` are low from the second core_clk edge after the pin falls until two edges after it rises; ``STATUS`` reads ``busy = 0``, ``frame_done = 0``; ``FRAME_COUNT`` and ``ERROR_COUNT`` read zero. The control domain and its registers are unaffected. A W1C of ``frame_done`` in progress, or accepted during the reset, gets its write response after the core's release.
+     - the frame in progress is dropped; ``sym_ready``, ``dec_valid`` and ``dec_last`` are low from the second core_clk edge after the pin falls until the third core_clk edge after it rises, the first at which the core's registers leave their reset values; ``STATUS`` reads ``busy = 0``, ``frame_done = 0``; ``FRAME_COUNT`` and ``ERROR_COUNT`` read zero. The control domain and its registers are unaffected. A W1C of ``frame_done`` in progress, or accepted during the reset, gets its write response after the core's release.
    * - ``ctl_rst_n`` low alone
-     - every AXI ready and valid and ``irq`` is low from the second ctl_clk edge after the pin falls until two edges after it rises; ``CTRL`` and ``SCRATCH`` return to zero, so the core finishes the frame in progress (load, decode and output) and then accepts no new frame; ``frame_done``, ``FRAME_COUNT``, ``ERROR_COUNT`` and the ``busy`` bits are held by the core and survive; ``irq`` stays low after release because ``irq_enable`` is clear. An AXI transaction in flight when the reset is asserted is dropped without a response.
+     - every AXI ready and valid and ``irq`` is low from the second ctl_clk edge after the pin falls until the third ctl_clk edge after it rises; ``CTRL`` and ``SCRATCH`` return to zero, so the core finishes the frame in progress (load, decode and output) and then accepts no new frame; ``frame_done``, ``FRAME_COUNT``, ``ERROR_COUNT`` and the ``busy`` bits are held by the core and survive; ``irq`` stays low after release because ``irq_enable`` is clear. An AXI transaction in flight when the reset is asserted is dropped without a response.
    * - first cycle after release
-     - a symbol, a decision beat or an AXI request in the first cycle after a release is handled as in any other cycle.
+     - a symbol, a decision beat or an AXI request offered in the first cycle after a release waits for its ready, which rises at the next edge, and is then handled as in any other cycle.
 
 In scan mode (``scan_mode = 1``) the reset pins drive the domains directly.

@@ -61,8 +61,9 @@ Memory wrappers
 
 Each wrapper ties the BIST inputs to zero, ``A_DLY``/``B_DLY`` to one and
 the bit masks to all ones, and holds a capture register that samples the
-macro's read data on every clock edge at which a read was issued one cycle
-earlier. The capture register is the first and only load of the macro's
+macro's read data on every clock edge. The macro holds its output from one
+read to the next, so ``read_data`` still changes only after reads. The
+capture register is the first and only load of the macro's
 ``A_DOUT``, so that it can sit at the macro's pins.
 
 .. list-table::
