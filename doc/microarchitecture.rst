@@ -52,6 +52,34 @@ Hierarchy
      - ``tcd_registers``
      - AXI4-Lite slave and register file (ctl_clk)
 
+Inside the units, the interleaver address logic stands in
+``u_crossbar.u_read_interleaver``, ``u_crossbar.u_write_interleaver`` and
+``u_load.u_deinterleaver``, and each reset synchronizer's scan bypass is
+the library multiplexer ``u_scan_bypass``.
+
+Bit-sliced registers
+--------------------
+
+The floorplan places three register groups of each engine in one column
+per metric bit and finds them by these names (``E`` engine, ``S`` state,
+``R`` window row, ``G`` branch index ``2d + p``, ``B`` bit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - register name
+     - width
+   * - state metrics
+     - ``u_engineE.u_forward.g_state[S].state_metric[B]`` and ``u_engineE.u_backward.g_state[S].state_metric[B]``
+     - S 0 to 7, B 0 to 8
+   * - forward-metric window buffer
+     - ``u_engineE.u_alpha_buffer.g_row[R].g_field[S].entry[B]``
+     - S 1 to 7 (state 0's difference is always zero), B 0 to 8, 1,008 bits
+   * - branch-metric window buffer
+     - ``u_engineE.u_gamma_buffer.g_row[R].g_field[G].entry[B]``
+     - G 0 to 7, B 0 to 6 (magnitudes 0 to 79), 896 bits
+
 Shared definitions (window length ``WINDOW``, frame size, widths) are in the
 package ``tcd_pkg`` (``rtl/tcd_pkg.sv``). No module takes a parameter from
 its parent except ``ENGINE``.

@@ -6,7 +6,7 @@ satellite modem. The modem has one decoder, which serves the return-link
 carriers in turn. It takes a frame of 1,024 8-PSK symbols as distance
 metrics, decodes it in six iterations and sends the 2,048 decided
 information bits on. The block is hardened on IHP SG13G2 as one hard macro
-of about 33,000 standard cells and eight SRAM macros, at 115 MHz. It is
+of about 34,000 standard cells and eight SRAM macros, at 115 MHz. It is
 placed flat, so its own timing is the flat timing and no level below it
 has a budget of its own.
 
@@ -71,7 +71,7 @@ checked at the slow and the fast corner.
    * - bit slices
      - no scripted register outside its column after routing
    * - size
-     - about 33,000 standard cells
+     - about 33,000 standard cells planned, corrected to about 34,000 logic cells at W = 16 (see Size and outline)
 
 The kit's SRAM macros have no fast view at -40 C. The fast corner
 therefore takes their 1.32 V -55 C Liberty with the cells' 1.32 V -40 C
@@ -397,6 +397,8 @@ recursion and soft output of window w run.
      - about 10 (estimate)
    * - frame interval
      - 7,334 + 12 W (7,526 at W = 16), limit 7,600
+   * - measured at W = 16
+     - half-iteration 537 cycles from start to last write request, 538 with the turnaround; frame interval 7,488 (testbench workload run)
 
 The output of a frame (1,024 cycles, one decision read per cycle) runs
 while the next frame loads. The next frame's first half-iteration starts
@@ -414,41 +416,53 @@ bound of 16. The testbench's workload run measures the interval and prints
 Size and outline
 ----------------
 
-All figures in this section are estimates until the first synthesis, made
-from the register count and the library's cell areas. The first synthesis
-replaces them, and the run that gives each figure is then named here.
+The plan's estimates were made from the register count and the library's
+cell areas. The first synthesis of the full RTL at W = 16 (``make synth``,
+slow-corner library, registers kept) replaced them, and the floorplan
+script derives the outline from that netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - estimate
+     - plan estimate
+     - first synthesis and floorplan
    * - flip-flops
-     - about 6,700. The two engines hold 6,300, of which the forward-metric buffers are 2 x 1,152 and the branch-metric buffers 2 x 1,024.
+     - about 6,700
+     - 7,602 (window buffers 2 x 1,008 and 2 x 896, stored narrower than planned)
    * - standard cells
-     - about 29,000 at W = 16, against the planned 33,000
-   * - cell area, flip-flops at 63.5 um2 as scan flip-flops
-     - about 0.66 mm2 (0.43 mm2 of it flip-flops)
+     - about 29,000
+     - 35,544, of which 34,084 logic cells without buffers and ties
+   * - clock gates
+     - 2 + one per window-buffer row
+     - 66
+   * - cell area, flip-flops counted as scan flip-flops
+     - about 0.66 mm2
+     - 0.748 mm2
    * - macro area
-     - 0.721 mm2 (exact, from the macros' LEF)
+     - 0.721 mm2
+     - 0.721 mm2
    * - core at 54%
-     - (0.66 + 0.721) / 0.54 = about 2.56 mm2
-   * - outline at 1.5 to 1
-     - about 1,958 um wide and 1,306 um tall
+     - about 2.56 mm2
+     - 2.72 mm2
+   * - die at 1.5 to 1
+     - about 1,958 x 1,306 um
+     - 2,045.28 x 1,364.58 um (starting utilization 54.06%)
    * - keep-out
-     - about 261 x 261 um at the northeast corner
+     - about 261 um square
+     - 272.92 um square at the northeast corner
 
 Starting utilization is the area of the synthesized cells, with every
 flip-flop counted at the area of the scan flip-flop that replaces it, plus
 the area of the macros, over the core area including the keep-out. The
 outline is fixed at RTL freeze and then joins the sign-off limits.
 
-W is set within 16 to 22 once the first synthesis is in. A longer window
-gives the backward recursion a longer run-in and costs 136 flip-flops per
-engine and symbol of W. W is chosen to come nearest the planned 33,000 cells
-while the measured frame interval stays within 7,600 cycles. If the count
-is still off, the planned size is corrected here, and nothing is padded or
-cut.
+The window length is set within 16 to 22 to come nearest the planned size
+while the frame interval stays within 7,600 cycles. Each row of W adds
+about 235 cells to each engine (engine synthesized alone at W = 16 and 22),
+so the smallest window, W = 16, is nearest: its 34,084 logic cells are 3.3%
+above the planned 33,000. The planned size is therefore corrected to about
+34,000 logic cells at W = 16. Nothing is padded or cut.
 
 Floorplan
 ---------
