@@ -39,8 +39,11 @@ early: $(PLACED_DEF)
 equiv-flow: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(PLACED_NETLIST)
 
+# Shift through every scan chain of the placed netlist
+scan-shift: $(PLACED_NETLIST)
+
 # What CI runs on every landing
-CI_STEPS := model-test signoff-function synth equiv flow-ci equiv-flow early xcheck
+CI_STEPS := model-test signoff-function synth equiv flow-ci equiv-flow scan-shift early xcheck
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 

@@ -140,15 +140,15 @@ chains. No chain crosses a clock.
    * - chain
      - clock
      - pins
-     - length (estimate before synthesis)
+     - length (routed netlist, ``make scan-shift-routed``)
    * - 0 to 6
      - ``core_clk``
      - ``scan_in[0..6]``, ``scan_out[0..6]``
-     - about 940 each, balanced within one flip-flop
+     - 1,056 to 1,057, balanced within one flip-flop
    * - 7
      - ``ctl_clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - about 150
+     - 131
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +172,8 @@ chains. No chain crosses a clock.
 
 In functional use you must tie ``scan_mode`` and ``scan_en`` low.
 ``scan_en`` is also the test enable of the block's clock gates, and the
-block buffers it inside. A full load of the longest chain takes about
-940 shift cycles, 38 us at 25 MHz (estimate).
+block buffers it inside. A full load of the longest chain takes 1,057
+shift cycles, 42.3 us at 25 MHz.
 
 Port budgets
 ------------

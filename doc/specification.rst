@@ -358,9 +358,9 @@ chains, chains 0 to 6 on ``core_clk`` and chain 7 on ``ctl_clk``. No chain
 crosses a clock. The chains are stitched by placement. The stitch keeps
 each reset synchronizer as one segment in D order (first stage into
 second) and never ends a chain on a first stage (DR-7). Chains 0 to 6 are
-balanced to within one flip-flop. About 6,550 core flip-flops and 150 ctl
-flip-flops give chains of about 940 and 150 (estimate from the register
-count before synthesis).
+balanced to within one flip-flop. The first placed netlist gives seven
+core chains of 1,067 to 1,068 flip-flops and one ctl chain of 131
+(``make scan-shift``).
 
 Cycle budget
 ------------

@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is a run that decided something. The record beside it gives the
+failing paths or report lines, the diagnosis and the fix. Slack figures are
+at the slow corner (setup) and the fast corner (hold) unless a record says
+otherwise; an empty cell was not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `001 <001_first_synthesis.rst>`_
+     - 7e91321
+     - synthesis
+     - -0.406 (ideal clocks)
+     - -1.977
+     -
+     -
+     -
+     - 637,471
+   * - `002 <002_first_placement.rst>`_
+     - 7e91321
+     - placement repair
+     - -0.322
+     - -0.322
+     - -0.65 (before the tree)
+     - 0.0956 (placement)
+     -
+     -
