@@ -35,3 +35,6 @@ xcheck:
 	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log; then \
 	    echo "xcheck: FAIL (exit $$status)"; exit 1; fi; \
 	  echo "xcheck: PASS"
+
+# Gate-level scan shift simulation (tb/scan/scan.mk)
+SCAN_SIMULATOR = $(POPPY) verilate
