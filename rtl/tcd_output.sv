@@ -133,8 +133,12 @@ module tcd_output
   end
 
   always_ff @(posedge clk) begin
-    if (decision_valid) begin
-      pack_data[2 * pack_index +: 2] <= output_decision;
+    // Decode pack_index rather than use a variable part-select, which the
+    // mutation flow's simulator misplaces once it is read back as a shift.
+    for (int position = 0; position < 8; position++) begin
+      if (decision_valid && pack_index == 3'(position)) begin
+        pack_data[2 * position +: 2] <= output_decision;
+      end
     end
     if (beat_complete) begin
       pack_last <= pack_beat == LAST_BEAT;
