@@ -96,3 +96,43 @@ export SCAN_PORT_BUFFER = sg13g2_buf_2
 export POST_RESIZE_TCL = $(FLOW_SCRIPT_DIR)/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPT_DIR)/supply.tcl
 export REGION_DENSITY_MAX = 0.65
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters stay at 8 sinks.
+# CTS_BUF_DISTANCE stays unset: the tree builder spaces its own buffers, and a fixed distance put
+# long chains of buffers on the branches to the far corners.
+export PRE_CTS_TCL = $(FLOW_SCRIPT_DIR)/clock_branches.tcl
+export CTS_CLUSTER_SIZE = 8
+export RAM_BRANCH_BUFFER = sg13g2_buf_8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPT_DIR)/cts_repair.tcl
+
+# Clock tree: ctl_clk delayed at its root to core_clk's mean register arrival
+export CLOCK_DELAY_BUFFER = sg13g2_buf_1
+export CLOCK_DELAY_STAGES_MAX = 40
+export CLOCK_BALANCE_TOLERANCE = 0.05
+export CLOCK_SLEW_LIMIT = 0.15
+
+# Clock tree: timing repair at both corners
+# The hold margin covers the memories' inputs, whose hold the fast corner's extraction erodes.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Global route
+# Little reserve on Metal3 and Metal5: the window-buffer outputs cross west of the slice columns in
+# both engines, and with more reserve that strip overflowed. The detailed router needs no more.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPT_DIR)/global_route_layers.tcl
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.1 Metal4 0.15 Metal5 0.0
+
+# Detailed route and fill
+# Fill cells only: the kit's decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export OR_SEED = 1
+
+# Routed-database repair
+export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
+
+# Hand-off views
+# The kit's extraction rules are nominal. Its other rule sets spread capacitance by 12 % either way,
+# which the slow and fast parasitics take on.
+export VIEW_CAPACITANCE_SCALE = slow 1.12 typ 1.0 fast 0.88

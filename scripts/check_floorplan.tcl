@@ -38,8 +38,8 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 puts "Checking $::env(CHECK_DEF)"
 
-# Signal wire shapes as {layer x0 y0 x1 y1} in microns, vias left out
-proc wire_shapes { net } {
+# Signal wire shapes as {layer x0 y0 x1 y1} in microns; vias only if asked, under their own name
+proc wire_shapes { net { with_vias 0 } } {
   set wire [$net getWire]
   if { $wire eq "NULL" } {
     return {}
@@ -50,9 +50,15 @@ proc wire_shapes { net } {
   $iterator begin $wire
   while { [$iterator next $shape] } {
     if { [$shape isVia] } {
-      continue
+      if { !$with_vias } {
+        continue
+      }
+      set via [expr { [$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia] }]
+      set name [$via getName]
+    } else {
+      set name [[$shape getTechLayer] getName]
     }
-    lappend shapes [list [[$shape getTechLayer] getName] [to_microns [$shape xMin]] [to_microns [$shape yMin]] \
+    lappend shapes [list $name [to_microns [$shape xMin]] [to_microns [$shape yMin]] \
       [to_microns [$shape xMax]] [to_microns [$shape yMax]]]
   }
   return $shapes
@@ -163,14 +169,14 @@ foreach net [$block getNets] {
       }
     }
   }
-  foreach shape [wire_shapes $net] {
+  foreach shape [wire_shapes $net 1] {
     if { [overlaps $keepout {*}[lrange $shape 1 4]] } {
       incr signal
     }
   }
 }
-result keepout_grid [expr { $special == 0 }] "$special supply shapes"
-result keepout_wires [expr { $signal == 0 }] "$signal signal shapes"
+result keepout_grid [expr { $special == 0 }] "$special supply shapes and vias"
+result keepout_wires [expr { $signal == 0 }] "$signal signal wires and vias"
 
 set rows 0
 foreach row [$block getRows] {
@@ -360,13 +366,15 @@ proc source_port { net } {
   return ""
 }
 
-# Follow a net forward through single-input buffers to the scan pins it feeds
+# Follow a net forward through buffers, the delay cells of hold repair and inverters to the scan
+# pins it feeds. Timing repair may split a buffer into two inverters, so a load counts only where
+# an even number of inversions reaches it; an odd number is a chain fault.
 proc scan_loads { net } {
   set loads {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   set seen {}
   while { [llength $nets] > 0 } {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net inverted
     set nets [lrange $nets 1 end]
     if { [dict exists $seen $net] } {
       continue
@@ -375,18 +383,24 @@ proc scan_loads { net } {
     foreach iterm [$net getITerms] {
       set pin [[$iterm getMTerm] getName]
       set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       if { $pin eq "SCD" } {
-        lappend loads [list inst $inst]
-      } elseif { $pin eq "A" && [string match *buf* [[$inst getMaster] getName]] } {
+        lappend loads [list [expr { $inverted ? "inverted" : "inst" }] $inst]
+      } elseif { $pin eq "A" && [regexp {_(buf|dlygate\w*)_\d+$} $master] } {
         set out [[$inst findITerm X] getNet]
         if { $out ne "NULL" } {
-          lappend nets $out
+          lappend nets [list $out $inverted]
+        }
+      } elseif { $pin eq "A" && [regexp {_inv_\d+$} $master] } {
+        set out [[$inst findITerm Y] getNet]
+        if { $out ne "NULL" } {
+          lappend nets [list $out [expr { !$inverted }]]
         }
       }
     }
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]] } {
-        lappend loads [list port [$bterm getName]]
+        lappend loads [list [expr { $inverted ? "inverted" : "port" }] [$bterm getName]]
       }
     }
   }
@@ -419,6 +433,10 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
       break
     }
     lassign [lindex $loads 0] kind object
+    if { $kind eq "inverted" } {
+      lappend chain_faults "chain $chain is inverted after $length flip-flops"
+      break
+    }
     if { $kind eq "port" } {
       if { $object ne "scan_out\[$chain\]" } {
         lappend chain_faults "chain $chain ends on $object"

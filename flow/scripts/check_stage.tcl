@@ -26,6 +26,10 @@ foreach query $queries {
     return $found
   }]
 }
+# Behind the clock tree the constraints time propagated clocks and count port budgets from the tree
+if { [env_var_equals CHECK_CLOCKS 1] } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC_FILE)
 foreach query $queries {
   rename ::$query ""
@@ -41,9 +45,34 @@ if { [llength $unmatched] > 0 } {
 }
 
 # Every endpoint constrained, every input and output delayed, every register clocked
-if { ![check_setup -verbose] } {
+# The placer's timer lists an input port that drives nothing (the unused low AXI address bits) as
+# an unconstrained endpoint once the port delays take a reference pin; OpenSTA does not. Such
+# ports are noted and every other warning fails the check.
+with_output_to_variable setup_text { set setup_clean [check_setup -verbose] }
+puts $setup_text
+set setup_lines {}
+set unloaded {}
+foreach line [split $setup_text \n] {
+  set name [string trim $line]
+  if { $name eq "" || [string match "Warning: There are * unconstrained endpoints." $name] } {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  if { $bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0 } {
+    lappend unloaded $name
+  } else {
+    lappend setup_lines $name
+  }
+}
+if { [llength $unloaded] > 0 } {
+  note "check_setup: [llength $unloaded] inputs that drive nothing: $unloaded"
+}
+if { !$setup_clean && [llength $setup_lines] > 0 } {
   lappend failures "check_setup"
-  note "check_setup: warnings (see the log)"
+  note "check_setup: warnings"
+  foreach line [lrange $setup_lines 0 19] {
+    note "  $line"
+  }
 } else {
   note "check_setup: clean"
 }
@@ -128,22 +157,61 @@ foreach net {VDD VSS} {
   }
 }
 
-# Density of each floorplan column, at most 65 % of its free rows
+# Density of each floorplan column, at most 65 % of its free rows before the tree and repair;
+# later stages report it only
 set limit [expr { 100.0 * $::env(REGION_DENSITY_MAX) }]
 dict for {column box} [dict get [floorplan_geometry] columns] {
   lassign [region_density $box] density free
   note [format "density %-8s %5.1f %% of %.0f um2" $column $density $free]
-  if { $density > $limit } {
+  if { $density > $limit && ![env_var_equals CHECK_CLOCKS 1] } {
     lappend failures "density of $column"
   }
 }
 
-# Timing at placement, for the record: setup at the slow corner, hold at the fast one
-estimate_parasitics -placement
+# Parasitics: extracted after routing, estimated before
+if { [env_var_exists_and_non_empty CHECK_SPEF] } {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Clock tree: spread of the registers' clock arrival at the slow corner, and the slowest clock
+# edge at a register. The slow corner's edges are slower than the typical ones that sign-off limits.
+if { [env_var_equals CHECK_CLOCKS 1] } {
+  set slew_limit [expr { $::env(CLOCK_SLEW_LIMIT) }]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set latencies {}
+    set slew 0.0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { [[$inst getMaster] getType] eq "BLOCK" } {
+        continue
+      }
+      lappend latencies [get_property $pin arrival_max_rise]
+      set slew [expr { max($slew, [get_property $pin slew_max_rise]) }]
+    }
+    if { [llength $latencies] == 0 } {
+      note "clock $name: no register"
+      lappend failures "clock $name reaches no register"
+      continue
+    }
+    set mean [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]
+    note [format "clock %-8s %5d registers, arrival %.3f to %.3f ns (mean %.3f), slowest edge %.0f ps" \
+      $name [llength $latencies] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+      $mean [expr { $slew * 1000.0 }]]
+    if { $slew > $slew_limit } {
+      lappend failures "clock edge of $name"
+    }
+  }
+}
+
+# Timing, for the record: setup at the slow corner, hold at the fast one
 # The timer's own commands give seconds
 note [format "setup: worst %.3f ns, total negative %.3f ns" [expr { [sta::worst_slack_cmd max] * 1e9 }] \
   [expr { [sta::total_negative_slack_cmd max] * 1e9 }]]
-note [format "hold: worst %.3f ns (repaired after the clock tree)" [expr { [sta::worst_slack_cmd min] * 1e9 }]]
+note [format "hold: worst %.3f ns, total negative %.3f ns" [expr { [sta::worst_slack_cmd min] * 1e9 }] \
+  [expr { [sta::total_negative_slack_cmd min] * 1e9 }]]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 
 set report [open $::env(CHECK_REPORT) w]

@@ -101,9 +101,13 @@ proc floorplan_geometry { } {
   set gap [env_or MACRO_GAP 20]
   set centre_y [expr { ($core_y0 + $core_y1) / 2.0 }]
 
-  # Keep-out: a square of one fifth of the die height at the northeast corner
+  # Keep-out: a square of one fifth of the die height at the northeast corner, its inner edges
+  # moved out to the manufacturing grid, since the grid and rows end on them
   set side [expr { ($die_y1 - $die_y0) * [env_or KEEPOUT_FRACTION 0.2] }]
-  set keepout [list [expr { $die_x1 - $side }] [expr { $die_y1 - $side }] $die_x1 $die_y1]
+  set grid [to_microns [[[ord::get_db] getTech] getManufacturingGrid]]
+  set keep_x0 [expr { floor(($die_x1 - $side) / $grid + 1e-6) * $grid }]
+  set keep_y0 [expr { floor(($die_y1 - $side) / $grid + 1e-6) * $grid }]
+  set keepout [list $keep_x0 $keep_y0 $die_x1 $die_y1]
 
   # West column: two facing pairs of symbol RAMs, flush with the west core edge
   set symbol_height $height(natural0)

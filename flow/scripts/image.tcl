@@ -8,10 +8,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(CHECK_DEF)
 
-# Draw about 1,600 pixels across the die, first with the grid and then without it
+# Draw FLOW_IMAGE_WIDTH pixels across the die, with the grid if asked and then without it
 set block [ord::get_db_block]
-set resolution [expr { [ord::dbu_to_microns [[$block getDieArea] dx]] / 1600.0 }]
-save_image -resolution $resolution [file rootname $::env(FLOW_IMAGE)]_grid.png
+set resolution [expr { [ord::dbu_to_microns [[$block getDieArea] dx]] / $::env(FLOW_IMAGE_WIDTH) }]
+if { $::env(FLOW_IMAGE_GRID) } {
+  save_image -resolution $resolution [file rootname $::env(FLOW_IMAGE)]_grid.png
+}
 
 # Take the supply wires out of this session only, so that the cells show
 foreach net [$block getNets] {

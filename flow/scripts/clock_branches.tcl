@@ -1,0 +1,96 @@
+# Memory clock branches
+
+source $::env(FLOW_SCRIPT_DIR)/geometry.tcl
+
+set block [ord::get_db_block]
+set branch_master [[ord::get_db] findMaster $::env(RAM_BRANCH_BUFFER)]
+if { $branch_master eq "NULL" } {
+  utl::error FLW 1001 "Cell $::env(RAM_BRANCH_BUFFER) not found."
+}
+
+# Registers whose D pin a memory output reaches through buffers alone
+proc capture_registers { macro } {
+  set registers {}
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if { [[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if { [$load isOutputSignal] } {
+        continue
+      }
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      set pin [[$load getMTerm] getName]
+      if { $pin eq "D" && [$master findMTerm CLK] ne "NULL" } {
+        lappend registers $inst
+      } elseif { $pin eq "A" && [string match *_buf_* [$master getName]] } {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+# Give each memory a branch of its own: one buffer drives the memory's clock pins and its capture
+# registers, and the tree is built below it. The memory then reads with its capture registers on
+# the same branch, so their skew follows the tree's balance and not the chance of clustering.
+foreach {role prefix master_pattern orient} $::macro_roles {
+  set macro [find_role_macro $role]
+  set clock_pins {}
+  foreach iterm [$macro getITerms] {
+    if { [[$iterm getMTerm] getName] in {A_CLK B_CLK} } {
+      lappend clock_pins $iterm
+    }
+  }
+  set source [[lindex $clock_pins 0] getNet]
+  foreach iterm $clock_pins {
+    if { [$iterm getNet] ne $source } {
+      utl::error FLW 1002 "The clock pins of $role are on different nets."
+    }
+  }
+  set registers [capture_registers $macro]
+  if { [llength $registers] == 0 } {
+    utl::error FLW 1003 "No capture register found for $role."
+  }
+  foreach register $registers {
+    if { [[$register findITerm CLK] getNet] ne $source } {
+      utl::error FLW 1004 "Capture register [plain_name [$register getName]] of $role is clocked apart from it."
+    }
+  }
+
+  # Put the buffer at the middle of the capture registers
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set buffer [odb::dbInst_create $block $branch_master clock_branch_buffer_$role]
+  set net [odb::dbNet_create $block clock_branch_$role]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
+  foreach iterm $clock_pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach register $registers {
+    set iterm [$register findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr { round($sum_x / [llength $registers]) }] [expr { round($sum_y / [llength $registers]) }]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 1005 [format "Clock branch of %-12s drives %d clock pins and %d capture registers." \
+    $role [llength $clock_pins] [llength $registers]]
+}
+
+global_connect
+detailed_placement

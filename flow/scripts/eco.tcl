@@ -1,0 +1,110 @@
+# Timing repair on the routed block
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPT_DIR)/parasitics.tcl
+
+read_db $::env(ECO_INPUT_ODB)
+read_sdc $::env(ECO_INPUT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+file mkdir $::env(RESULTS_DIR)
+
+# Time the routed wires at each corner from its own extraction
+proc read_routed_parasitics { } {
+  foreach {corner spef} [write_corner_parasitics $::env(RESULTS_DIR)/eco] {
+    if { $corner in $::env(CORNERS) } {
+      read_spef -corner $corner $spef
+    }
+  }
+}
+
+# Count what sign-off would fail: setup, hold, slew, capacitance and fanout
+proc timing_misses { } {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  utl::info FLW 1050 [format "Setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d fanout misses." \
+    [expr { $setup * 1e9 }] [expr { $hold * 1e9 }] $slew $capacitance $fanout]
+  return [expr { ($setup < 0) + ($hold < 0) + $slew + $capacitance + $fanout }]
+}
+
+read_routed_parasitics
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+if { [timing_misses] == 0 } {
+  # Nothing to repair: hand the routed block on as it is
+  utl::info FLW 1051 "Nothing violated; the block goes on unchanged."
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# The pins of every routed net, with their places, to find the nets that the repair touches
+proc net_pins { } {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      lappend places "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+set before [net_pins]
+
+# Repair with the fill out of the way
+remove_fillers
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Buffer the hold ends that repair left, one delay cell before each failing pin
+set stubborn 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_property $path endpoint] \
+    -buffer_name eco_hold -net_name eco_hold_net
+  incr stubborn
+}
+utl::info FLW 1052 "Put $stubborn delay cells before hold ends that repair left."
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net whose pins changed or moved, so that they are routed again
+set after [net_pins]
+set touched 0
+dict for {name places} $after {
+  if { [dict exists $before $name] && [dict get $before $name] eq $places } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+utl::info FLW 1053 "Routing $touched nets again."
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Route, repair antennas, fill and reconnect the supplies
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+if { [repair_antennas] } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+read_routed_parasitics
+timing_misses
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
