@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/madrone_tcd.toml
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci model-test cases signoff-function early signoff signoff-quick clean
+.PHONY: help ci model-test cases signoff-function early signoff signoff-layout signoff-run clean
 
 help:
 	@echo "make ci               the CI steps (model, bench, synthesis, equivalence, flow to placement, checks)"
@@ -18,7 +18,8 @@ help:
 	@echo "make cases            regenerate tests/cases from the model"
 	@echo "make synth            synthesis"
 	@echo "make flow-ci          layout through placement repair, with its checks"
-	@echo "make signoff          every stage to GDS and the whole sign-off run"
+	@echo "make signoff          every stage to GDS, the ECO, the views, the whole sign-off run and own checks"
+	@echo "make views            hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views"
 
 # Reference model and its cases
 model-test:
@@ -42,6 +43,23 @@ equiv-flow: $(PLACED_NETLIST)
 # Shift through every scan chain of the placed netlist
 scan-shift: $(PLACED_NETLIST)
 
+# Every stage to GDS, the ECO on the routed database and the hand-off views
+ECO_DEF := $(ECO_RESULTS)/6_final.def
+signoff-layout: synth
+	$(MAKE) --no-print-directory flow-all
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_RESULTS)
+	$(MAKE) --no-print-directory flow-check flow-slices FLOW_CHECK_DEF=$(ECO_DEF) FLOW_SLICE_DEF=$(ECO_DEF)
+
+# The whole sign-off run on the final layout; RECORD=--record renews runs/signoff.csv
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(RECORD) --out build/signoff/full
+
+# Rebuild everything from a clean checkout and sign it off, with the project's own checks
+SIGNOFF_STEPS := model-test signoff-layout signoff-run scan-shift-routed xcheck equiv
+signoff:
+	LOG_DIR=build/signoff/logs scripts/run_steps.sh $(SIGNOFF_STEPS)
+
 # What CI runs on every landing
 CI_STEPS := model-test signoff-function synth equiv flow-ci equiv-flow scan-shift early xcheck
 ci:
@@ -49,3 +67,6 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# The scan shift simulation of the final netlist
+SCAN_ROUTED_NETLIST := $(ECO_RESULTS)/6_final.v
