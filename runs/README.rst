@@ -36,3 +36,39 @@ otherwise; an empty cell was not measured in that run.
      - 0.0956 (placement)
      -
      -
+   * - `003 <003_clock_tree.rst>`_
+     - 7e91321
+     - clock tree
+     - +1.54 (estimate)
+     - 0
+     - +0.10
+     -
+     -
+     -
+   * - `004 <004_global_route.rst>`_
+     - 7e91321
+     - detailed route
+     - +1.51 (estimate)
+     - 0
+     - +0.02
+     - 0 (448 before)
+     - 0 (132 before)
+     - 815,335
+   * - `005 <005_first_signoff.rst>`_
+     - d3ab1bd
+     - whole sign-off
+     - +1.010
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 815,335
+   * - `006 <006_mutant_part_select.rst>`_
+     - 9bf1ed0
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     -
