@@ -6,7 +6,7 @@ plan alone, by working concrete cases through it and recomputing its
 budgets. Only faults that a failing case shows are kept. Each finding below has its failing case, its severity, the
 fix that ``specification.rst`` now carries, and the test or run that
 covers it. The status column says whether that test or run exists and has
-passed, and it changes only when a result lands.
+passed, and names the run.
 
 .. list-table::
    :header-rows: 1
@@ -23,58 +23,58 @@ passed, and it changes only when a result lands.
      - high
      - The extrinsic is ``L(d) - max_p G(d, p)``, which removes both the a priori and the channel term. The model must show the error rate falling over the six iterations.
      - ``model/test_model.py`` (decoding gain), and the bit-exact frames of ``test=workload``
-     - not yet run
+     - passed: model decoding gain (1,269 bit errors after iteration 1, 0 after 6; ``make model-test``), and every decision beat of the bench
    * - DR-2
      - Counted from the backward state-metric register, the soft-output path took eight clock edges against the limit of seven. The frame then passed 7,600 cycles at a window length that the sizing rule could pick.
      - high
      - A six-edge pipeline with one edge in reserve, the RAM's write edge counted, and a cycle budget that counts seven. W is at most 22.
      - the engine's soft-output edge assertion in the RTL, and ``FIGURE frame_cycles`` of ``test=workload`` at the chosen W
-     - not yet run
+     - passed: the assertion held in every bench run, and ``frame_cycles`` is 7,488 at W = 16
    * - DR-3
      - In the first frame after reset, engine 0 read the NII word of window 0 before it was first written, so unknown values reached the decisions. In the second frame the same words still held the first frame's values.
      - medium
      - Uniform metrics replace the NII words and both crossing registers in half-iterations 0 and 1 of every frame.
      - ``test=back_to_back``, and gate-level simulation from random and all-ones starts (sign-off ``gatesim``)
-     - not yet run
+     - passed: ``test=back_to_back``, and sign-off ``gatesim`` on the synthesized and final netlists (runs/005)
    * - DR-4
      - A correct transition with sum 0 and a wrong one with sum -369 compared as 143 against 0 in 9-bit modulo arithmetic, so the wrong one won. This happens in normal decoding once the a priori values saturate.
      - high
      - Alpha and beta enter the soft output as differences from state 0, exact in -158 to 158, and the sums are 10-bit two's complement. The model asserts both spread bounds.
      - ``test=saturate``, and the spread assertions of ``model/test_model.py``
-     - not yet run
+     - passed: ``test=saturate`` and the model's spread tests (largest spreads 127 and 266)
    * - DR-5
      - With an asynchronous reset assertion, ``core_rst_n`` falling 2 ns before a clock edge dropped ``sym_ready`` inside the demodulator's 3.8 ns budget. The same held for ``dec_valid``, the cross-domain levels and ``irq``, and neither timing nor a zero-delay simulation showed it.
      - high
      - Each reset pin reaches only the first stage of its synchronizer, so each domain's reset is asserted and released on its own clock edge. Scan mode bypasses the synchronizers.
      - sign-off ``crossings`` with a reset scheme, ``test=core_reset`` and ``test=ctl_reset``
-     - not yet run
+     - passed: sign-off ``crossings`` (runs/005), ``test=core_reset`` and ``test=ctl_reset``
    * - DR-6
      - With budgets only in ``shift`` and ``scan_out`` false-pathed in ``func``, the scan outputs and the first scan inputs were unconstrained endpoints. A full false path would also have removed their hold check.
      - high
      - The scan pins are budgeted at 30% of their chain's clock period in both modes.
      - the flow's unconstrained-endpoint check in CI, and sign-off ``sdc`` and ``constrained``
-     - not yet run
+     - passed: the flow's stage checks in CI, and sign-off ``sdc`` and ``constrained`` (runs/005)
    * - DR-7
      - Stitching by placement put a synchronizer's second stage before its first about half the time, and could end a chain on a first stage beside the scan outputs. The first stage then drove more than its second stage, which the crossings check fails after layout.
      - medium
      - The stitch keeps each synchronizer as one segment in D order and never ends a chain on a first stage. Reset crossings are listed for ``func``, and ``shift`` has its own entry.
      - sign-off ``crossings`` in both modes, and the scan shift simulation through every chain
-     - not yet run
+     - passed: sign-off ``crossings`` in both modes (runs/005), and ``make scan-shift`` on the placed and routed netlists
    * - DR-8
      - ``ctl_rst_n`` pulsed while a frame decoded. The core set ``frame_done`` and kept its error count, so the first status read after release showed values other than the promised reset values, depending on when the frame ended.
      - medium
      - ``interface.rst`` (Resets) lists the core-held fields that survive a ctl reset, and ``irq`` stays low because its enable is reset.
      - ``test=ctl_reset``, with a read in the first cycle after release
-     - not yet run
+     - passed: ``test=ctl_reset``
    * - DR-9
      - Both engines in the middle column left 0.93 mm2 for about 0.60 mm2 of cells, 65% at placement and 74 to 78% after the clock tree and repair, while the outer columns stood nearly idle. Legalization would then move some of the 2,320 scripted registers per engine out of their columns.
      - high
      - Each engine's soft-output unit moves into the east column beside the crossbar channel, and density is budgeted at 65% per region, checked by the floorplan script.
      - the floorplan checker in CI, and the bit-slice report after routing
-     - not yet run
+     - passed: floorplan check (densities 52 to 55% in the engines, runs/002), and 0 registers outside their columns after routing (runs/005)
    * - DR-10
      - The plan allowed placement work down to a 1,700 um die, but the columns need about 1,800 um once the NII RAMs run along the die edges. A cell area 10% under the estimate gives a 1,911 um die.
      - medium
      - The NII RAMs may run east under EXT0 or up to the keep-out, and the floorplan is redrawn before placement if the die is under about 1,800 um wide.
      - the first floorplan run after the first synthesis, recorded in ``runs/``
-     - not yet run
+     - passed: the first floorplan gave a 2,045 um die, above 1,800 um (runs/002)
