@@ -417,37 +417,39 @@ Size and outline
 ----------------
 
 The plan's estimates were made from the register count and the library's
-cell areas. The first synthesis of the full RTL at W = 16 (``make synth``,
-slow-corner library, registers kept) replaced them, and the floorplan
-script derives the outline from that netlist.
+cell areas. Synthesis of the frozen RTL at W = 16 (``make synth`` on commit
+9bf1ed0, slow-corner library, registers kept) replaced them, and the
+floorplan script derives the outline from that netlist. The first synthesis
+(runs/001) had 74 more flip-flops, which nothing read and which the RTL no
+longer holds.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - plan estimate
-     - first synthesis and floorplan
+     - synthesis and floorplan of the frozen RTL
    * - flip-flops
      - about 6,700
-     - 7,602 (window buffers 2 x 1,008 and 2 x 896, stored narrower than planned)
+     - 7,528 (window buffers 2 x 1,008 and 2 x 896, stored narrower than planned)
    * - standard cells
      - about 29,000
-     - 35,544, of which 34,084 logic cells without buffers and ties
+     - 35,294, of which 33,867 logic cells without buffers and ties
    * - clock gates
      - 2 + one per window-buffer row
      - 66
    * - cell area, flip-flops counted as scan flip-flops
      - about 0.66 mm2
-     - 0.748 mm2
+     - 0.742 mm2
    * - macro area
      - 0.721 mm2
      - 0.721 mm2
    * - core at 54%
      - about 2.56 mm2
-     - 2.72 mm2
+     - 2.71 mm2
    * - die at 1.5 to 1
      - about 1,958 x 1,306 um
-     - 2,045.28 x 1,364.58 um (starting utilization 54.06%)
+     - 2,041.44 x 1,364.58 um, 2,785,708 um2 (ratio 1.496, starting utilization 53.95%)
    * - keep-out
      - about 261 um square
      - 272.92 um square at the northeast corner
@@ -460,9 +462,13 @@ outline is fixed at RTL freeze and then joins the sign-off limits.
 The window length is set within 16 to 22 to come nearest the planned size
 while the frame interval stays within 7,600 cycles. Each row of W adds
 about 235 cells to each engine (engine synthesized alone at W = 16 and 22),
-so the smallest window, W = 16, is nearest: its 34,084 logic cells are 3.3%
+so the smallest window, W = 16, is nearest: its 33,867 logic cells are 2.6%
 above the planned 33,000. The planned size is therefore corrected to about
 34,000 logic cells at W = 16. Nothing is padded or cut.
+
+The RTL is frozen at commit 9bf1ed0, and with it the outline: a die of
+2,041.44 x 1,364.58 um (2,785,708 um2). A later RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit.
 
 Floorplan
 ---------
@@ -707,7 +713,7 @@ together in Verilator.
    * - ``test=saturate``
      - symbols that saturate the a priori values and drive both spread bounds
    * - ``test=back_to_back``
-     - two frames of different content with no reset between them
+     - three frames of different content with no reset between them, the last (frame10) built so that its decisions depend on the crossing word ``B[0]``
    * - ``test=enable``
      - ``CTRL.enable`` cleared during a load and set again between frames, with ``irq`` on each frame's end
    * - ``test=sink_stall``

@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import random
 import re
 import sys
 import time
@@ -14,7 +15,7 @@ REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 PACKAGE = REPOSITORY / "rtl" / "tcd_pkg.sv"
 OUTPUT = REPOSITORY / "tests" / "cases"
 
-# name, seed, Es/N0 in dB (None where the frame is constructed), construction
+# name, seed, Es/N0 in dB (None where no channel is used), construction
 FRAMES = [
     ("frame00", 100, 7.5, "channel"),
     ("frame01", 101, 7.5, "channel"),
@@ -26,12 +27,20 @@ FRAMES = [
     ("frame07", None, None, "spread"),
     ("frame08", None, None, "zero"),
     ("frame09", 109, 5.0, "channel"),
+    ("frame10", 330, 7.0, "crossing"),
 ]
+
+# positions of the crossing frame's hard and weak stretches, both ends included
+CROSSING_HARD = (512, 543)
+CROSSING_WEAK = (488, 511)
+CROSSING_WEAK_DB = 1.0
 
 CONSTRUCTIONS = {
     "hard": "noiseless, hard metrics",
     "spread": "hard metrics, states 0 and 7",
     "zero": "every metric zero",
+    "crossing": f"hard metrics on {CROSSING_HARD[0]} to {CROSSING_HARD[1]}, "
+                f"{CROSSING_WEAK_DB:.1f} dB on {CROSSING_WEAK[0]} to {CROSSING_WEAK[1]}",
 }
 
 
@@ -52,6 +61,26 @@ def spread_frame():
     return values, [model.hard_metrics(label) for label in model.labels(values)]
 
 
+def crossing_frame(seed, es_n0_db):
+    # Send hard metrics just after position 512, so that engine 1's backward metrics at its
+    # first offset spread wide, and a weak channel over engine 0's last window, whose
+    # decisions then lean on the crossing word B[0] that carries those metrics.
+    rng = random.Random(seed)
+    values = model.random_values(rng)
+    frame_labels = model.labels(values)
+    received = model.transmit(frame_labels, es_n0_db, rng)
+    weak = model.transmit(frame_labels, CROSSING_WEAK_DB, rng)
+    symbols = []
+    for n, label in enumerate(frame_labels):
+        if CROSSING_HARD[0] <= n <= CROSSING_HARD[1]:
+            symbols.append(model.hard_metrics(label))
+        elif CROSSING_WEAK[0] <= n <= CROSSING_WEAK[1]:
+            symbols.append(model.quantize(weak[n]))
+        else:
+            symbols.append(model.quantize(received[n]))
+    return values, symbols
+
+
 def build(seed, es_n0_db, construction):
     if construction == "channel":
         return model.channel_frame(seed, es_n0_db)
@@ -61,6 +90,8 @@ def build(seed, es_n0_db, construction):
         return spread_frame()
     if construction == "zero":
         return None, [[0] * 8 for _ in range(model.FRAME_SYMBOLS)]
+    if construction == "crossing":
+        return crossing_frame(seed, es_n0_db)
     raise ValueError(f"unknown construction {construction}")
 
 
@@ -92,7 +123,8 @@ def readme(rows, window, overall):
         "labels over an AWGN channel and quantized to distance metrics by the model's channel.",
         "The seed starts the model's random generator. frame04 and frame05 differ in seed and",
         "Es/N0 for back-to-back runs, and frame09 is sent at an Es/N0 where decoding does not",
-        "converge. The other frames are built as follows:",
+        "converge. frame10 is sent the same way with two stretches changed, and the other frames",
+        "are built as follows:",
         "",
         "* frame06: random values, distance 0 on the sent label and 15 on every other, which",
         "  drives the extrinsics into saturation.",
@@ -101,6 +133,14 @@ def readme(rows, window, overall):
         "  and in state 7 over the second, so the transition sums reach their most negative and",
         "  most positive values of these frames at the largest spreads.",
         "* frame08: every metric zero, so every comparison ties and every decision is 0.",
+        f"* frame10: hard metrics on positions {CROSSING_HARD[0]} to {CROSSING_HARD[1]} and a "
+        f"{CROSSING_WEAK_DB:.1f} dB channel on",
+        f"  positions {CROSSING_WEAK[0]} to {CROSSING_WEAK[1]}. The hard stretch spreads engine 1's "
+        "backward metrics at its first",
+        "  offset in constituent 0, which the crossing word B[0] carries to engine 0's last window",
+        "  one iteration later. The weak stretch covers that window and the end of the one before",
+        "  it, so that the frame stops just short of convergence and small errors in B[0] can reach",
+        "  its decisions.",
         "",
         "The table gives the figures that the generator printed when it wrote these files. The",
         "state spread is the largest spread of the eight state metrics at any boundary (bound 158),",
@@ -131,7 +171,7 @@ def readme(rows, window, overall):
         ]
     lines += [
         "",
-        f"Over all ten frames the largest state spread is {overall.state_spread}, the largest sum",
+        f"Over all {len(rows)} frames the largest state spread is {overall.state_spread}, the largest sum",
         f"spread is {overall.sum_spread}, and the sums lie in {overall.sum_low} to {overall.sum_high}.",
     ]
     return lines
@@ -143,7 +183,10 @@ def generate(output, window):
     rows = []
     for name, seed, es_n0_db, construction in FRAMES:
         started = time.monotonic()
-        source = f"{es_n0_db:.1f} dB" if construction == "channel" else CONSTRUCTIONS[construction]
+        sources = [] if es_n0_db is None else [f"{es_n0_db:.1f} dB"]
+        if construction != "channel":
+            sources.append(CONSTRUCTIONS[construction])
+        source = ", ".join(sources)
         print(f"{name}: {source}, decoding", flush=True)
         values, symbols = build(seed, es_n0_db, construction)
         decoding = model.decode(symbols, window)

@@ -198,7 +198,7 @@ def test_committed_cases_equal_fresh_generation(tmp_path):
     fresh = tmp_path / "cases"
     script = pathlib.Path(generate_cases.__file__)
     subprocess.run([sys.executable, str(script), "--output", str(fresh)], check=True)
-    assert len(list(fresh.iterdir())) == 31
+    assert len(list(fresh.iterdir())) == 3 * len(generate_cases.FRAMES) + 1
     assert differing_files(CASES, fresh) == []
 
     # show the comparison failing on one changed line
