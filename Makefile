@@ -19,7 +19,7 @@ help:
 	@echo "make synth            synthesis"
 	@echo "make flow-ci          layout through placement repair, with its checks"
 	@echo "make signoff          every stage to GDS, the ECO, the views, the whole sign-off run and own checks"
-	@echo "make views            hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views"
+	@echo "make views            hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views; make signoff adds the slice report"
 
 # Reference model and its cases
 model-test:
@@ -30,7 +30,7 @@ cases:
 
 # Sign-off groups that need only the sources
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # Constraints and taps of the placed layout, in every mode and corner
 early: $(PLACED_DEF)
@@ -50,6 +50,7 @@ signoff-layout: synth
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_RESULTS)
 	$(MAKE) --no-print-directory flow-check flow-slices FLOW_CHECK_DEF=$(ECO_DEF) FLOW_SLICE_DEF=$(ECO_DEF)
+	cp $(FLOW_REPORTS)/slice_report.rpt $(VIEWS_DIR)/madrone_tcd_slices.rpt
 
 # The whole sign-off run on the final layout; RECORD=--record renews runs/signoff.csv
 signoff-run:
