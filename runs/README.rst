@@ -72,3 +72,12 @@ otherwise; an empty cell was not measured in that run.
      -
      -
      -
+   * - `007 <007_signoff_pass.rst>`_
+     - 5af82a1
+     - whole sign-off, PASS
+     - +1.010
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 815,335
