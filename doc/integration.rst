@@ -108,8 +108,10 @@ on TopMetal2.
 Your TopMetal2 straps run horizontally across the block and join its
 TopMetal1 straps of the same net with TopVia2 at every crossing. The block
 assumes one ``VDD`` and one ``VSS`` strap of the chip every 100 um over its
-whole height. Its sign-off feeds the grid only at those crossings, and its
-IR figure holds for that pitch. If your straps are sparser, the block's
+whole height, the ``VDD`` straps at 25 um plus a multiple of 100 um from
+the block's south edge and the ``VSS`` straps 50 um above them. Its
+sign-off feeds the grid only at those crossings (``scripts/power_sources.py``
+writes them from the routed DEF), and its IR figure holds for that pitch. If your straps are sparser, the block's
 IR run must be repeated with your pitch before hand-off.
 
 The block's static IR drop is limited to 3% of the supply per rail,

@@ -81,3 +81,12 @@ otherwise; an empty cell was not measured in that run.
      - 0
      - 0
      - 815,335
+   * - `008 <008_own_checks_on_bad_inputs.rst>`_
+     - f39849f
+     - own checks on bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
