@@ -82,7 +82,7 @@ otherwise; an empty cell was not measured in that run.
      - 0
      - 815,335
    * - `008 <008_own_checks_on_bad_inputs.rst>`_
-     - f39849f
+     - d3ab1bd and earlier
      - own checks on bad inputs
      -
      -
