@@ -90,3 +90,12 @@ otherwise; an empty cell was not measured in that run.
      -
      -
      -
+   * - `009 <009_signoff_confirmation.rst>`_
+     - 9cdf8ec
+     - whole sign-off, PASS
+     - +1.010
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 815,335
