@@ -4,8 +4,10 @@ Whole sign-off of the landing commit
 Run: ``make signoff`` in a fresh clone of commit 9cdf8ec, with the locked
 limits beside it, 02:29 to 03:34 (DRC 59 minutes while CI ran beside it).
 Since run 007 only the testbench (frame10), the CI step list, the
-documents and the run records changed, so the layout is the same: the DEF,
-the GDS and the layout picture were rebuilt identical.
+documents and the run records changed, so the layout is the same: the
+final DEF was rebuilt byte for byte. The GDS files of the two runs differ
+in 2,496 bytes spread through the file; they were not traced to their
+records (the dates that each structure carries are the likely cause).
 
 ::
 
