@@ -300,7 +300,7 @@ def soft_output(alpha, beta, branch, maximum, statistics, where):
     return word | (decision << 28)
 
 
-def decode(symbols, window=WINDOW, statistics=None):
+def decode(symbols, window=WINDOW, statistics=None, crossing_per_constituent=True):
     if window not in WINDOW_RANGE:
         raise ValueError(f"window {window} outside {WINDOW_RANGE.start}..{WINDOW_RANGE.stop - 1}")
     if len(symbols) != FRAME_SYMBOLS:
@@ -312,6 +312,10 @@ def decode(symbols, window=WINDOW, statistics=None):
 
     # Stored words read as zero in the first iteration, so nothing passes from one frame to
     # the next, and a store written in half-iteration h is read in h + 2.
+    # Keep the crossing words per constituent. With crossing_per_constituent
+    # False both constituents share one word per direction, as a single pair
+    # of crossing registers would; the tests use it to show that the cases
+    # tell the two apart.
     store = [0] * FRAME_SYMBOLS
     forward_words = [0, 0]
     backward_words = [0, 0]
@@ -321,6 +325,7 @@ def decode(symbols, window=WINDOW, statistics=None):
 
     for half in range(HALF_ITERATIONS):
         c = half % 2
+        slot = c if crossing_per_constituent else 0
         positions = POSITIONS[c]
         channel_branch, channel_maximum = channel[c]
         first_iteration = half < 2
@@ -349,7 +354,7 @@ def decode(symbols, window=WINDOW, statistics=None):
             if engine == 0:
                 alpha = [0] + [START_METRIC] * (STATES - 1)
             else:
-                alpha = load(0 if first_iteration else forward_words[c])
+                alpha = load(0 if first_iteration else forward_words[slot])
             alphas = [alpha]
             check_spread(alpha, statistics, (half, engine, "alpha", 0))
             for t in range(HALF_SYMBOLS):
@@ -371,7 +376,7 @@ def decode(symbols, window=WINDOW, statistics=None):
                 elif engine == 1:
                     beta = [0] * STATES
                 else:
-                    beta = load(0 if first_iteration else backward_words[c])
+                    beta = load(0 if first_iteration else backward_words[slot])
                 check_spread(beta, statistics, (half, engine, "beta", end))
                 for t in range(end - 1, first - 1, -1):
                     x = base + t
@@ -390,8 +395,8 @@ def decode(symbols, window=WINDOW, statistics=None):
         # commit the stores at the end of the half-iteration
         store = written
         words.append(written)
-        forward_words[c] = new_forward
-        backward_words[c] = new_backward
+        forward_words[slot] = new_forward
+        backward_words[slot] = new_backward
         for engine in range(2):
             nii_words[engine][c] = new_nii[engine]
         metric_words.append({"forward": new_forward, "backward": new_backward,

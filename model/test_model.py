@@ -109,6 +109,24 @@ def test_decoding_gain_check_rejects_no_gain():
     assert not clear_gain(errors)
 
 
+def test_crossing_words_are_kept_per_constituent():
+    # Decode every case with one shared word per crossing direction. The
+    # decisions must differ in some case the bench runs, so that a design
+    # with a single pair of crossing registers fails the bit-exact bench.
+    frames_differing = 0
+    for path in sorted(CASES.glob("frame*.sym")):
+        symbols = model.read_symbols(path)
+        kept = model.decode(symbols)
+        shared = model.decode(symbols, crossing_per_constituent=False)
+        decisions = sum(a != b for a, b in zip(kept.decisions, shared.decisions))
+        words = sum(a != b for half in range(model.HALF_ITERATIONS)
+                    for a, b in zip(kept.words[half], shared.words[half]))
+        print(f"{path.name}: shared crossing words change {decisions} decisions and {words} extrinsic words")
+        if decisions:
+            frames_differing += 1
+    assert frames_differing >= 1
+
+
 def test_spread_bounds_hold_on_spread_frame():
     values, symbols = generate_cases.spread_frame()
     decoding = model.decode(symbols)
