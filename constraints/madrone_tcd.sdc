@@ -9,6 +9,15 @@ create_clock -name ctl_clk -period $ctl_period [get_ports ctl_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Add the skew that the chip may leave between the two clock pins, 100 ps,
+# to every path between the clocks. These settings replace the ones above
+# for such paths, so they carry the base uncertainty too.
+set interclock_skew 0.10
+foreach {launch capture} {core_clk ctl_clk ctl_clk core_clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {0.25 + $interclock_skew}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {0.05 + $interclock_skew}]
+}
+
 # Time the built tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
