@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/madrone_tcd.toml
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci model-test cases signoff-function early signoff signoff-layout signoff-run clean
+.PHONY: help ci model-test cases signoff-function early signoff signoff-layout signoff-run reset-paths reset-paths-routed clean
 
 help:
 	@echo "make ci               the CI steps (model, bench, synthesis, equivalence, flow to placement, checks)"
@@ -43,6 +43,20 @@ equiv-flow: $(PLACED_NETLIST)
 # Shift through every scan chain of the placed netlist
 scan-shift: $(PLACED_NETLIST)
 
+# Reset paths through clear pins, on the placed and on the final netlist
+STA ?= sta
+STD_CELL_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIBS := $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+RESET_CHECK = RESET_CHECK_LIBS="$(STD_CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
+  RESET_CHECK_SDC=constraints/madrone_tcd_func.sdc $(STA) -no_splash -exit scripts/check_reset_paths.tcl
+reset-paths: $(PLACED_NETLIST)
+	RESET_CHECK_NETLIST=$(PLACED_NETLIST) RESET_CHECK_REPORT=build/reset_paths/placed.rpt $(RESET_CHECK)
+
+reset-paths-routed:
+	RESET_CHECK_NETLIST=$(ECO_RESULTS)/6_final.v RESET_CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  RESET_CHECK_REPORT=build/reset_paths/final.rpt $(RESET_CHECK)
+
 # Every stage to GDS, the ECO on the routed database and the hand-off views
 ECO_DEF := $(ECO_RESULTS)/6_final.def
 signoff-layout: synth
@@ -57,12 +71,12 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(RECORD) --out build/signoff/full
 
 # Rebuild everything from a clean checkout and sign it off, with the project's own checks
-SIGNOFF_STEPS := model-test signoff-layout signoff-run scan-shift-routed xcheck equiv
+SIGNOFF_STEPS := model-test signoff-layout signoff-run scan-shift-routed reset-paths-routed xcheck equiv
 signoff:
 	LOG_DIR=build/signoff/logs scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 # What CI runs on every landing
-CI_STEPS := model-test signoff-function synth equiv flow-ci equiv-flow scan-shift early xcheck
+CI_STEPS := model-test signoff-function synth equiv flow-ci equiv-flow scan-shift reset-paths early xcheck
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 

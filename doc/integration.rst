@@ -86,8 +86,8 @@ Resets
 
 ``core_rst_n`` and ``ctl_rst_n`` are active low and asynchronous at the
 pins. Each one passes through a two-stage synchronizer of its own clock,
-so a domain enters and leaves reset two rising edges after its pin
-changes. Both clocks must run while either reset pin is low. Hold a reset
+so a domain's ports enter and leave reset at the third rising edge after
+its pin changes. Both clocks must run while either reset pin is low. Hold a reset
 pin low across at least three rising edges of its own clock, since a
 shorter pulse may be missed.
 

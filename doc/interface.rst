@@ -247,8 +247,29 @@ the last beat of a frame is accepted, and ``irq`` is high while both
 ``frame_done`` is held in the core domain. Writing 1 to it clears it
 through a level handshake with the core, and the write response comes only
 after the core has cleared it. A read accepted after that response returns
-``frame_done = 0`` unless another frame has ended since. If a frame ends in
-the cycle of the clear, ``frame_done`` stays set.
+``frame_done = 0`` unless another frame has ended since.
+
+The core clears ``frame_done`` once for each write, at the first core_clk
+edge at which it sees the request, and a frame that ends at that edge wins,
+so no frame end is lost to a clear. Counted from the ctl_clk edge at which
+the later of the write's address and data is accepted (edge 0, with no
+earlier write in progress):
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk edge
+     - event
+   * - 5
+     - the core clears ``frame_done`` and raises its acknowledge
+   * - 6
+     - ``s_axi_bvalid`` rises
+   * - k + 1
+     - ``frame_done`` is set for a last beat accepted at edge k
+
+A frame whose last decision beat is accepted at core_clk edge 4 or later
+therefore leaves ``frame_done`` set (and ``irq`` high if enabled), and one
+whose last beat is accepted at edge 3 or earlier is cleared by the write.
 
 Concurrent requests
 -------------------
@@ -271,9 +292,12 @@ Resets
 
 Each reset pin is asserted and released through a two-stage synchronizer
 of its own clock, so each domain enters and leaves reset on its own clock
-edge, two edges after the pin changes. Both clocks must run during reset,
-and a reset pin must stay low across at least three rising edges of its own
-clock, because a shorter pulse may be missed.
+edges. The registers that drive a port or the other domain take the reset
+through their D inputs at the third rising edge after the pin changes.
+Every other register is cleared and released one edge later, so a port
+never offers a transfer to logic that is already in reset. Both clocks
+must run during reset, and a reset pin must stay low across at least three
+rising edges of its own clock, because a shorter pulse may be missed.
 
 .. list-table::
    :header-rows: 1
@@ -281,10 +305,13 @@ clock, because a shorter pulse may be missed.
    * - event
      - outcome
    * - ``core_rst_n`` low alone
-     - the frame in progress is dropped; ``sym_ready``, ``dec_valid`` and ``dec_last`` are low from the second core_clk edge after the pin falls until the third core_clk edge after it rises, the first at which the core's registers leave their reset values; ``STATUS`` reads ``busy = 0``, ``frame_done = 0``; ``FRAME_COUNT`` and ``ERROR_COUNT`` read zero. The control domain and its registers are unaffected. A W1C of ``frame_done`` in progress, or accepted during the reset, gets its write response after the core's release.
+     - the frame in progress is dropped; ``sym_ready``, ``dec_valid`` and ``dec_last`` are low from the third core_clk edge after the pin falls until the third core_clk edge after it rises, the first at which they leave their reset values; a symbol or decision beat transferred at the third edge after the pin falls belongs to the dropped frame; ``STATUS`` reads ``busy = 0``, ``frame_done = 0``; ``FRAME_COUNT`` and ``ERROR_COUNT`` read zero. The control domain and its registers are unaffected. A W1C of ``frame_done`` in progress, or accepted during the reset, gets its write response after the core's release.
    * - ``ctl_rst_n`` low alone
-     - every AXI ready and valid and ``irq`` is low from the second ctl_clk edge after the pin falls until the third ctl_clk edge after it rises; ``CTRL`` and ``SCRATCH`` return to zero, so the core finishes the frame in progress (load, decode and output) and then accepts no new frame; ``frame_done``, ``FRAME_COUNT``, ``ERROR_COUNT`` and the ``busy`` bits are held by the core and survive; ``irq`` stays low after release because ``irq_enable`` is clear. An AXI transaction in flight when the reset is asserted is dropped without a response.
+     - every AXI ready and valid and ``irq`` is low from the third ctl_clk edge after the pin falls until the third ctl_clk edge after it rises; ``CTRL`` and ``SCRATCH`` return to zero, so the core finishes the frame in progress (load, decode and output) and then accepts no new frame; ``frame_done``, ``FRAME_COUNT``, ``ERROR_COUNT`` and the ``busy`` bits are held by the core and survive; ``irq`` stays low after release because ``irq_enable`` is clear. An AXI transaction in flight when the reset is asserted is dropped without a response.
    * - first cycle after release
      - a symbol, a decision beat or an AXI request offered in the first cycle after a release waits for its ready, which rises at the next edge, and is then handled as in any other cycle.
 
-In scan mode (``scan_mode = 1``) the reset pins drive the domains directly.
+In scan mode (``scan_mode = 1``) the reset pins bypass the synchronizers.
+A low pin then clears the registers of its domain at once and resets the
+registers that drive a port or the other domain at the next rising edge of
+their clock.

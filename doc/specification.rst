@@ -329,13 +329,34 @@ Reset scheme
 
 Each reset pin drives only the D input of the first stage of a two-stage
 synchronizer clocked by its own domain's clock (DR-5). The second stage's
-output is the domain reset, which reaches the asynchronous clear of every
-flip-flop in the domain. A domain therefore enters and leaves reset two
-rising edges after its pin changes. Every port and every level between
-the domains then changes only after a clock edge of its own domain, on
-paths that timing covers. A reset of one domain cannot disturb the other
-domain or a neighbour of the block. Both clocks must run while a reset pin
-is low.
+output resets, through their D inputs, the registers that drive a port or
+a level to the other domain (DR-11). Timing analysis checks a clear pin's
+recovery and removal but does not trace the clear through to Q, so a port
+or crossing register with an asynchronous clear would change on a path
+that no check covers. With the reset in D, both reset edges of every port
+and every crossing level are ordinary setup and hold paths. A register
+after the second stage delays the domain reset by one edge and drives the
+asynchronous clear of every other flip-flop, so the logic behind a port
+enters reset only after the port has stopped offering transfers. A
+domain's ports therefore enter and leave reset at the third rising edge
+after the pin changes, and the rest of the domain one edge later. A reset
+of one domain cannot disturb the other domain or a neighbour of the block.
+Both clocks must run while a reset pin is low.
+
+These registers take the reset through D:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - registers
+   * - ``ctl_clk``
+     - every AXI ready, valid and response register, ``s_axi_rdata``, ``irq``, ``enable``, ``clear_request``
+   * - ``core_clk``
+     - ``sym_ready`` with the load position and frame flag behind ``busy``, ``dec_valid``, ``dec_data``, ``dec_last``, ``sending``, ``decoding``, ``frame_done``, ``clear_ack``, ``FRAME_COUNT``, ``ERROR_COUNT``
+
+The scan outputs are left out, because in ``func`` they carry the last
+register of a chain and no function.
 
 The path from each pin to its first stage is bounded to one period of that
 stage's clock, with the synchronizer as the written reason. In scan mode
@@ -464,7 +485,13 @@ while the frame interval stays within 7,600 cycles. Each row of W adds
 about 235 cells to each engine (engine synthesized alone at W = 16 and 22),
 so the smallest window, W = 16, is nearest: its 33,867 logic cells are 2.6%
 above the planned 33,000. The planned size is therefore corrected to about
-34,000 logic cells at W = 16. Nothing is padded or cut.
+34,000 logic cells at W = 16. Nothing is padded or cut (DR-15).
+
+W is raised above 16 only for a shown decoding need, not to reach a cell
+count. The measured frame interval at W = 16 leaves 112 of the 7,600
+cycles, and each pipeline stage that layout may add to the fill or the
+drain costs 12 cycles a frame, so nine such stages fit without touching
+the window length or the outline.
 
 The RTL is frozen at commit 9bf1ed0, and with it the outline: a die of
 2,041.44 x 1,364.58 um (2,785,708 um2). A later RTL change needs a reason

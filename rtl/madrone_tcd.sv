@@ -48,8 +48,10 @@ module madrone_tcd (
   output logic [7:0]  scan_out
 );
 
-  logic core_rst_sync_n;
-  logic ctl_rst_sync_n;
+  logic core_sync_rst_n;
+  logic core_async_rst_n;
+  logic ctl_sync_rst_n;
+  logic ctl_async_rst_n;
 
   // ctl domain levels
   logic enable;
@@ -128,17 +130,19 @@ module madrone_tcd (
 
   // reset synchronizers
   tcd_reset_sync u_core_reset (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (core_rst_sync_n)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (core_sync_rst_n),
+    .async_rst_n (core_async_rst_n)
   );
 
   tcd_reset_sync u_ctl_reset (
-    .clk        (ctl_clk),
-    .rst_n      (ctl_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (ctl_rst_sync_n)
+    .clk         (ctl_clk),
+    .rst_n       (ctl_rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (ctl_sync_rst_n),
+    .async_rst_n (ctl_async_rst_n)
   );
 
   // scan chains are stitched after synthesis
@@ -147,7 +151,8 @@ module madrone_tcd (
   // control registers on ctl_clk
   tcd_registers u_registers (
     .clk           (ctl_clk),
-    .rst_n         (ctl_rst_sync_n),
+    .rst_n         (ctl_async_rst_n),
+    .sync_rst_n    (ctl_sync_rst_n),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -180,7 +185,8 @@ module madrone_tcd (
   // frame control
   tcd_control u_control (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (core_async_rst_n),
+    .sync_rst_n    (core_sync_rst_n),
     .frame_loaded  (frame_loaded),
     .load_busy     (load_busy),
     .load_error    (load_error),
@@ -206,7 +212,8 @@ module madrone_tcd (
   // symbol load
   tcd_load u_load (
     .clk                 (core_clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (core_async_rst_n),
+    .sync_rst_n          (core_sync_rst_n),
     .sym_valid           (sym_valid),
     .sym_ready           (sym_ready),
     .sym_data            (sym_data),
@@ -275,7 +282,7 @@ module madrone_tcd (
     .ENGINE (0)
   ) u_engine0 (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (core_async_rst_n),
     .scan_en          (scan_en),
     .half_start       (half_start),
     .half_index       (half_index),
@@ -301,7 +308,7 @@ module madrone_tcd (
     .ENGINE (1)
   ) u_engine1 (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (core_async_rst_n),
     .scan_en          (scan_en),
     .half_start       (half_start),
     .half_index       (half_index),
@@ -326,7 +333,7 @@ module madrone_tcd (
   // metric words between the engines
   tcd_metric_crossing u_crossing (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (core_async_rst_n),
     .half_index       (half_index),
     .half_end         (half_end),
     .alpha_end_valid  (alpha_end_valid[0]),
@@ -340,7 +347,7 @@ module madrone_tcd (
   // extrinsic routes
   tcd_crossbar u_crossbar (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (core_async_rst_n),
     .constituent       (constituent),
     .apriori_read      (apriori_read),
     .apriori_offset    (apriori_offset),
@@ -382,7 +389,8 @@ module madrone_tcd (
   // decision output
   tcd_output u_output (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (core_async_rst_n),
+    .sync_rst_n      (core_sync_rst_n),
     .output_start    (output_start),
     .sending         (sending),
     .last_accepted   (last_accepted),

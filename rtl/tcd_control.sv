@@ -5,6 +5,7 @@ module tcd_control
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
 
   // load and output units
   input  logic        frame_loaded,
@@ -47,30 +48,38 @@ module tcd_control
   // sequence the twelve half-iterations
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decoding <= 1'b0;
       half_start <= 1'b0;
       half_index <= '0;
     end else begin
       half_start <= 1'b0;
       if (decode_start) begin
-        decoding <= 1'b1;
         half_start <= 1'b1;
         half_index <= '0;
-      end else if (decode_end) begin
-        decoding <= 1'b0;
-      end else if (half_end) begin
+      end else if (half_end & ~decode_end) begin
         half_start <= 1'b1;
         half_index <= half_index + 4'd1;
       end
     end
   end
 
+  // decoding is also a status level to the ctl domain, so it takes its reset through D
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      decoding <= 1'b0;
+    end else if (decode_start) begin
+      decoding <= 1'b1;
+    end else if (decode_end) begin
+      decoding <= 1'b0;
+    end
+  end
+
   assign loading = load_busy & ~decoding;
 
-  // Hold frame_done and the counts here, so that they survive a ctl reset.
-  // A frame that ends in the cycle of a clear leaves frame_done set.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Hold frame_done and the counts here, so that they survive a ctl reset,
+  // and reset them through D, because they cross to the ctl domain. A frame
+  // that ends in the cycle of a clear leaves frame_done set.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       frame_done <= 1'b0;
       clear_ack <= 1'b0;
       frame_count <= '0;

@@ -5,6 +5,7 @@ module tcd_load
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
 
   // symbol stream
   input  logic        sym_valid,
@@ -64,9 +65,11 @@ module tcd_load
     end
   end
 
-  // track the position of the next symbol
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Track the position of the next symbol. These registers drive sym_ready
+  // and the busy status, so they take their reset through D, where timing
+  // covers it.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       sym_ready <= 1'b0;
       frame_held <= 1'b0;
       position <= '0;

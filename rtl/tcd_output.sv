@@ -5,6 +5,7 @@ module tcd_output
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
 
   // frame control
   input  logic        output_start,
@@ -157,12 +158,20 @@ module tcd_output
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dec_valid <= 1'b0;
-      dec_data <= '0;
-      dec_last <= 1'b0;
       moved <= 1'b0;
     end else begin
       moved <= move_out;
+    end
+  end
+
+  // Reset the port registers through D, so that timing covers the reset's
+  // edges at the port
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      dec_valid <= 1'b0;
+      dec_data <= '0;
+      dec_last <= 1'b0;
+    end else begin
       if (move_out) begin
         dec_valid <= 1'b1;
         dec_data <= pending_data;
@@ -189,8 +198,9 @@ module tcd_output
 
   assign last_accepted = ready_sample & valid_sample & last_sample;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // reset the status level to the ctl domain through D
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       sending <= 1'b0;
     end else if (output_start) begin
       sending <= 1'b1;

@@ -3,6 +3,7 @@
 module tcd_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
 
   // AXI4-Lite slave
   input  logic        s_axi_awvalid,
@@ -82,11 +83,19 @@ module tcd_registers (
     if (!rst_n) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
     end else begin
       write_address_held <= write_address_held_next;
       write_data_held <= write_data_held_next;
+    end
+  end
+
+  // Reset every register at the AXI port and at the core domain through D,
+  // so that timing covers the reset's edges there.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      s_axi_awready <= 1'b0;
+      s_axi_wready <= 1'b0;
+    end else begin
       s_axi_awready <= ~write_address_held_next;
       s_axi_wready <= ~write_data_held_next;
     end
@@ -106,14 +115,20 @@ module tcd_registers (
   assign write_perform = write_address_held & write_data_held & ~s_axi_bvalid & ~clear_pending;
   assign write_clears = (write_index == INDEX_STATUS) & write_strobe[0] & write_data[0];
 
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      enable <= 1'b0;
+    end else if (write_perform & (write_index == INDEX_CTRL) & write_strobe[0]) begin
+      enable <= write_data[0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable <= 1'b0;
       irq_enable <= 1'b0;
       scratch <= '0;
     end else if (write_perform) begin
       if ((write_index == INDEX_CTRL) & write_strobe[0]) begin
-        enable <= write_data[0];
         irq_enable <= write_data[1];
       end
       if (write_index == INDEX_SCRATCH) begin
@@ -131,15 +146,19 @@ module tcd_registers (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_pending <= 1'b0;
+    end else if (write_perform & write_clears) begin
+      clear_pending <= 1'b1;
+    end else if (clear_request & clear_ack) begin
+      clear_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       clear_request <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
     end else begin
-      if (write_perform & write_clears) begin
-        clear_pending <= 1'b1;
-      end else if (clear_request & clear_ack) begin
-        clear_pending <= 1'b0;
-      end
       if (clear_pending & ~clear_request & ~clear_ack) begin
         clear_request <= 1'b1;
       end else if (clear_request & clear_ack) begin
@@ -162,10 +181,16 @@ module tcd_registers (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s_axi_arready <= 1'b0;
       read_pending <= 1'b0;
     end else begin
       read_pending <= s_axi_arvalid & s_axi_arready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      s_axi_arready <= 1'b0;
+    end else begin
       s_axi_arready <= ~((s_axi_arvalid & s_axi_arready) | read_pending | (s_axi_rvalid & ~read_done));
     end
   end
@@ -191,8 +216,8 @@ module tcd_registers (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= '0;
       s_axi_rresp <= OKAY;
@@ -206,8 +231,8 @@ module tcd_registers (
   end
 
   // raise the interrupt while frame_done and irq_enable are both set
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       irq <= 1'b0;
     end else begin
       irq <= frame_done & irq_enable;
