@@ -34,6 +34,8 @@ export FLOOR_UTILIZATION = 0.54
 export FLOOR_ASPECT_RATIO = 1.5
 export FLOOR_MIN_WIDTH = 1800
 export FLOOR_CORE_MARGIN = 10
+# Outline fixed at RTL freeze (commit 9bf1ed0), from that netlist at the settings above
+export FLOOR_FROZEN_DIE = 2041.44 1364.58
 export KEEPOUT_FRACTION = 0.2
 
 # Floorplan: tracks, pins and scan flip-flops

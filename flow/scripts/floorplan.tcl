@@ -51,6 +51,14 @@ set margin_x [expr { ceil($margin / $site_width) * $site_width }]
 set margin_y [expr { ceil($margin / $row_height) * $row_height }]
 set core_width [expr { round(($die_width - 2.0 * $margin) / $site_width) * $site_width }]
 set core_height [expr { round(($die_width / $ratio - 2.0 * $margin) / $row_height) * $row_height }]
+set derived_die [format "%.2f x %.2f" [expr { $core_width + 2.0 * $margin_x }] [expr { $core_height + 2.0 * $margin_y }]]
+
+# Keep the outline that was fixed at RTL freeze, once there is one
+if { [info exists ::env(FLOOR_FROZEN_DIE)] && $::env(FLOOR_FROZEN_DIE) ne "" } {
+  lassign $::env(FLOOR_FROZEN_DIE) frozen_x frozen_y
+  set core_width [expr { round(($frozen_x - 2.0 * $margin_x) / $site_width) * $site_width }]
+  set core_height [expr { round(($frozen_y - 2.0 * $margin_y) / $row_height) * $row_height }]
+}
 set die_x [expr { $core_width + 2.0 * $margin_x }]
 set die_y [expr { $core_height + 2.0 * $margin_y }]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_x $die_y]
@@ -64,6 +72,7 @@ puts $report "flip-flops             $flop_count (counted at [format %.3f $scan_
 puts $report [format "cell area              %.0f um2" $cell_area]
 puts $report [format "macro area             %.0f um2" $macro_area]
 puts $report [format "core area at %.0f%%      %.0f um2" [expr { $utilization * 100 }] $core_area]
+puts $report "die from this netlist   $derived_die um"
 puts $report [format "die                    %.2f x %.2f um (ratio %.3f)" $die_x $die_y [expr { $die_x / $die_y }]]
 puts $report "core                   $::env(CORE_AREA)"
 puts $report [format "utilization of core    %.2f%%" \
