@@ -6,6 +6,7 @@ module tcd_load_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        sync_rst_n = 1'b0;
   logic        sym_valid = 1'b0;
   logic        sym_ready;
   logic [31:0] sym_data = '0;
@@ -24,6 +25,9 @@ module tcd_load_tb;
   tcd_load dut (.*);
 
   initial forever #4.3475 clk = ~clk;
+
+  // follow sync_rst_n one edge later, as the reset synchronizer does
+  always @(posedge clk) rst_n <= sync_rst_n;
 
   int errors = 0;
   int error_pulses = 0;
@@ -124,7 +128,7 @@ module tcd_load_tb;
     $display("== reset and enable low");
     repeat (3) @(posedge clk);
     #1;
-    rst_n = 1'b1;
+    sync_rst_n = 1'b1;
     new_frame(0, 1023);
     source_on = 1'b1;
     repeat (20) @(posedge clk);
@@ -208,14 +212,22 @@ module tcd_load_tb;
     enable = 1'b1;
     new_frame(0, 1023);
     wait_sent(300);
-    rst_n = 1'b0;
+    sync_rst_n = 1'b0;
+    #1;
+    check("sym_ready until the edge", sym_ready, 1);
+    check("load_busy until the edge", load_busy, 1);
+    @(posedge clk);
     #1;
     check("sym_ready in reset", sym_ready, 0);
+    check("load_busy in reset", load_busy, 0);
     check("frame_loaded in reset", frame_loaded, 0);
     repeat (3) @(posedge clk);
     new_frame(0, 1023);
     #1;
-    rst_n = 1'b1;
+    sync_rst_n = 1'b1;
+    @(posedge clk);
+    #1;
+    check("sym_ready at the first edge out of reset", sym_ready, 1);
     wait_sent(1024);
     check("frame after reset", accepted, 1024);
     check("frame_loaded", frame_loaded, 1);

@@ -6,6 +6,7 @@ module tcd_output_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        sync_rst_n = 1'b0;
   logic        output_start = 1'b0;
   logic        sending;
   logic        last_accepted;
@@ -20,6 +21,9 @@ module tcd_output_tb;
   tcd_output dut (.*);
 
   initial forever #4.3475 clk = ~clk;
+
+  // follow sync_rst_n one edge later, as the reset synchronizer does
+  always @(posedge clk) rst_n <= sync_rst_n;
 
   int errors = 0;
   int ready_percent = 100;
@@ -56,9 +60,11 @@ module tcd_output_tb;
     output_decision = return_valid[2] ? return_pipe[2] : 2'($urandom);
   end
 
-  // take beats, check them, and check that a stalled beat holds
+  // take beats, check them, and check that a stalled beat holds unless the reset took it
+  logic reset_sampled = 1'b1;
+
   always @(posedge clk) begin
-    if (held_valid && (!dec_valid || dec_data !== held_data || dec_last !== held_last)) begin
+    if (held_valid && !reset_sampled && (!dec_valid || dec_data !== held_data || dec_last !== held_last)) begin
       errors++;
       $display("ERROR: stalled beat changed");
     end
@@ -73,6 +79,7 @@ module tcd_output_tb;
       if (beat == 0) frames_done++;
     end
     held_valid = dec_valid && !dec_ready;
+    reset_sampled = !sync_rst_n;
     held_data = dec_data;
     held_last = dec_last;
     if (last_accepted) last_pulses++;
@@ -115,7 +122,7 @@ module tcd_output_tb;
   initial begin
     repeat (3) @(posedge clk);
     #1;
-    rst_n = 1'b1;
+    sync_rst_n = 1'b1;
 
     $display("== sink always ready");
     run_frame(100, cycles);
@@ -151,13 +158,24 @@ module tcd_output_tb;
     output_start = 1'b0;
     repeat (400) @(posedge clk);
     #1;
-    rst_n = 1'b0;
+    hold_sink = 1'b1;
+    while (!dec_valid) begin
+      @(posedge clk);
+      #1;
+    end
+    sync_rst_n = 1'b0;
+    #1;
+    check("dec_valid until the edge", dec_valid, 1);
+    check("sending until the edge", sending, 1);
+    @(posedge clk);
     #1;
     check("dec_valid in reset", dec_valid, 0);
+    check("dec_last in reset", dec_last, 0);
     check("sending in reset", sending, 0);
+    hold_sink = 1'b0;
     repeat (3) @(posedge clk);
     #1;
-    rst_n = 1'b1;
+    sync_rst_n = 1'b1;
     next_read = 0;
     beat = 0;
     repeat (10) @(posedge clk);

@@ -7,6 +7,7 @@ module tcd_registers_tb;
   logic ctl_clk = 1'b0;
   logic core_clk = 1'b0;
   logic rst_n = 1'b0;
+  logic sync_rst_n = 1'b0;
 
   logic        awvalid = 1'b0;
   logic        awready;
@@ -42,6 +43,7 @@ module tcd_registers_tb;
   tcd_registers dut (
     .clk           (ctl_clk),
     .rst_n         (rst_n),
+    .sync_rst_n    (sync_rst_n),
     .s_axi_awvalid (awvalid),
     .s_axi_awready (awready),
     .s_axi_awaddr  (awaddr),
@@ -74,6 +76,9 @@ module tcd_registers_tb;
   // ctl_clk is core_clk / 2 with aligned rising edges
   initial forever #4.3475 core_clk = ~core_clk;
   initial forever #8.695 ctl_clk = ~ctl_clk;
+
+  // follow sync_rst_n one edge later, as the reset synchronizer does
+  always @(posedge ctl_clk) rst_n <= sync_rst_n;
 
   // model the core side of the clear handshake
   always @(posedge core_clk) begin
@@ -183,7 +188,7 @@ module tcd_registers_tb;
     check("awready in reset", {31'd0, awready}, 0);
     check("arready in reset", {31'd0, arready}, 0);
     check("irq in reset", {31'd0, irq}, 0);
-    rst_n = 1'b1;
+    sync_rst_n = 1'b1;
     edges = 0;
     while (!awready) begin
       step();
@@ -340,7 +345,10 @@ module tcd_registers_tb;
     awaddr = 8'h14;
     step();
     awvalid = 1'b0;
-    rst_n = 1'b0;
+    sync_rst_n = 1'b0;
+    #1;
+    check("arready until the edge", {31'd0, arready}, 1);
+    check("enable until the edge", {31'd0, enable}, 1);
     step();
     check("readys in reset", {29'd0, awready, wready, arready}, 0);
     check("enable in reset", {31'd0, enable}, 0);
@@ -348,7 +356,9 @@ module tcd_registers_tb;
     arvalid = 1'b1;
     araddr = 8'h04;
     step(3);
-    rst_n = 1'b1;
+    sync_rst_n = 1'b1;
+    step();
+    check("readys at the first edge out of reset", {29'd0, awready, wready, arready}, 32'h7);
     rready = 1'b1;
     do @(posedge ctl_clk); while (!(arvalid && arready));
     #1;
@@ -360,6 +370,18 @@ module tcd_registers_tb;
     expect_read(8'h14, 32'h0, 2'b00);
     expect_write(8'h14, 32'h0000_0077, 4'hF, 0, 2'b00);
     expect_read(8'h14, 32'h0000_0077, 2'b00);
+
+    $display("== ctl reset with the bus idle");
+    step();
+    sync_rst_n = 1'b0;
+    #1;
+    check("readys until the edge", {29'd0, awready, wready, arready}, 32'h7);
+    step();
+    check("readys in reset", {29'd0, awready, wready, arready}, 0);
+    step(2);
+    sync_rst_n = 1'b1;
+    step();
+    check("readys at the first edge out of reset", {29'd0, awready, wready, arready}, 32'h7);
 
     if (errors == 0) begin
       $display("PASS");

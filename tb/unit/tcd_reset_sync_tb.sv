@@ -7,7 +7,8 @@ module tcd_reset_sync_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic scan_mode = 1'b0;
-  logic rst_n_sync;
+  logic sync_rst_n;
+  logic async_rst_n;
 
   tcd_reset_sync dut (.*);
 
@@ -22,43 +23,65 @@ module tcd_reset_sync_tb;
     end
   endtask
 
-  // count edges from a pin change, at a random phase, until the output follows
-  task automatic change_pin(input logic level, output int edges);
+  // Change the pin at a random phase, then count the edges until each output follows.
+  task automatic change_pin(input logic level, output int sync_edges, output int async_edges);
+    int edges;
     @(posedge clk);
     #($urandom_range(80) / 10.0 + 0.2);
     rst_n = level;
+    #0.05;
+    check("sync_rst_n right after the pin changed", sync_rst_n, !level);
+    check("async_rst_n right after the pin changed", async_rst_n, !level);
+    sync_edges = -1;
+    async_edges = -1;
     edges = 0;
-    while (rst_n_sync !== level && edges < 10) begin
+    while ((sync_edges < 0 || async_edges < 0) && edges < 10) begin
       @(posedge clk);
       #0.1;
       edges++;
+      if (sync_edges < 0 && sync_rst_n === level) sync_edges = edges;
+      if (async_edges < 0 && async_rst_n === level) async_edges = edges;
     end
   endtask
 
-  int edges;
+  int sync_edges;
+  int async_edges;
 
   initial begin
-    repeat (3) @(posedge clk);
+    repeat (4) @(posedge clk);
     #0.1;
-    check("output after two edges with the pin low", rst_n_sync, 0);
-    for (int trial = 0; trial < 20; trial++) begin
-      change_pin(1'b1, edges);
-      check("edges to release", edges, 2);
-      repeat ($urandom_range(3)) @(posedge clk);
-      change_pin(1'b0, edges);
-      check("edges to assertion", edges, 2);
-    end
-    $display("== synchronized assertion and release take two edges");
+    check("sync_rst_n after three edges with the pin low", sync_rst_n, 0);
+    check("async_rst_n after three edges with the pin low", async_rst_n, 0);
 
+    $display("== assertion and release at a random phase");
+    for (int trial = 0; trial < 20; trial++) begin
+      change_pin(1'b1, sync_edges, async_edges);
+      check("edges to release sync_rst_n", sync_edges, 2);
+      check("edges to release async_rst_n", async_edges, 3);
+      repeat ($urandom_range(3)) @(posedge clk);
+      change_pin(1'b0, sync_edges, async_edges);
+      check("edges to assert sync_rst_n", sync_edges, 2);
+      check("edges to assert async_rst_n", async_edges, 3);
+      repeat ($urandom_range(3)) @(posedge clk);
+    end
+
+    $display("== scan mode bypass");
     scan_mode = 1'b1;
     #1;
     rst_n = 1'b1;
     #0.5;
-    check("scan mode passes the pin", rst_n_sync, 1);
+    check("scan mode passes the pin to sync_rst_n", sync_rst_n, 1);
+    check("scan mode passes the pin to async_rst_n", async_rst_n, 1);
     rst_n = 1'b0;
     #0.5;
-    check("scan mode passes the pin", rst_n_sync, 0);
-    $display("== scan mode bypass");
+    check("scan mode passes the pin to sync_rst_n", sync_rst_n, 0);
+    check("scan mode passes the pin to async_rst_n", async_rst_n, 0);
+    repeat (4) @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    #0.5;
+    check("scan mode release between edges, sync_rst_n", sync_rst_n, 1);
+    check("scan mode release between edges, async_rst_n", async_rst_n, 1);
 
     if (errors == 0) begin
       $display("PASS");
