@@ -6,7 +6,9 @@ plan alone, by working concrete cases through it and recomputing its
 budgets. Only faults that a failing case shows are kept. Each finding below has its failing case, its severity, the
 fix that ``specification.rst`` now carries, and the test or run that
 covers it. The status column says whether that test or run exists and has
-passed, and names the run.
+passed, and names the run. DR-11 to DR-15 come from a second review of the
+plan, whose cases were run on the signed-off design of commit 9cdf8ec
+before anything was changed.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +80,33 @@ passed, and names the run.
      - The NII RAMs may run east under EXT0 or up to the keep-out, and the floorplan is redrawn before placement if the die is under about 1,800 um wide.
      - the first floorplan run after the first synthesis, recorded in ``runs/``
      - passed: the first floorplan gave a 2,045 um die, above 1,800 um (runs/002)
+   * - DR-11
+     - The core reset's second synchronizer stage fell on an edge, and the reset tree then cleared ``dec_data``, ``sym_ready``, ``enable`` and the status levels through their clear pins. Timing checks recovery and removal there but does not trace a clear through to Q, so those changes reached the ports and the other domain on unchecked paths. On the layout of 9cdf8ec, with the clear arcs traced, 86 such endpoints were found, and the path to ``dec_data[11]`` missed setup by 8 ps.
+     - high
+     - Every register that drives a port or a level to the other domain takes its reset through D from the second stage. A third register clears the rest one edge later, so no port offers a transfer to logic in reset.
+     - ``make reset-paths`` (placed netlist, CI) and ``make reset-paths-routed`` (final netlist, ``make signoff``), sign-off ``slack``, ``test=core_reset`` and ``test=ctl_reset``
+     - fixed: the check failed on the layout of 9cdf8ec (86 endpoints); see runs/010 for the rebuilt layout
+   * - DR-12
+     - Software cleared ``frame_done`` while the next frame ended. A clear on the request level, or one that wins over a set in the same cycle, would erase that frame's end, so no interrupt follows and software waits forever.
+     - high
+     - The core clears once per request, on the request's first cycle, and a frame end in that cycle wins. ``interface.rst`` gives the handshake cycle by cycle.
+     - the clear-race phase of the top-level testbench (a last beat at every core_clk edge of the handshake) and the exhaustive offset check of ``tcd_control``'s unit testbench
+     - already handled by the RTL; the tests are new (runs/010)
+   * - DR-13
+     - The chip delivered ``ctl_clk`` 100 ps after ``core_clk``, within the skew that the integration notes allow. The constraints did not carry that skew, and on the layout of 9cdf8ec the path from ``u_control.clear_ack`` to ``u_registers.clear_request`` then missed hold by 38 ps at the fast corner.
+     - high
+     - The constraints add the 100 ps to the setup and hold uncertainty of every path between the clocks, and the layout is repaired against them.
+     - sign-off ``slack`` in ``func`` and ``shift`` at every corner
+     - fixed: sign-off ``slack`` failed on the layout of 9cdf8ec with the skew added (hold -38 ps); see runs/010 for the rebuilt layout
+   * - DR-14
+     - With one forward and one backward crossing register, decoder 2's metrics overwrote decoder 1's, so engine 1 started a half-iteration from the other constituent's metrics, and engine 0's last window read a backward word from the wrong iteration.
+     - medium
+     - One crossing word per constituent and direction, with the backward word staged until the half-iteration ends. The model does the same.
+     - ``model/test_model.py`` (shared crossing words change the decisions of 9 of the 11 committed cases), and the bit-exact frames of the testbench
+     - already handled: the RTL and the model keep one word per constituent; the model test passed (``make model-test``)
+   * - DR-15
+     - Raising W towards the planned cell count pushed it to 22 and the frame to 7,598 cycles, so one pipeline stage added in layout broke the 7,600-cycle limit after the outline was frozen.
+     - medium
+     - W stays at 16, the planned cell count is corrected in the specification, and W is raised only for a shown decoding need. The 112 cycles left at W = 16 hold nine added stages.
+     - ``FIGURE frame_cycles`` of ``test=workload``
+     - already handled: W = 16 and 7,488 cycles (runs/009)

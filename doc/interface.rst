@@ -153,8 +153,9 @@ Symbol input
 ------------
 
 A frame is 1,024 symbols, sent in order, with ``sym_last`` on the last one.
-The block accepts one symbol per cycle while it loads, and ``sym_ready``
-stays low while the symbol RAMs hold a frame that is not yet decoded, while
+The block accepts one symbol per cycle while it loads. ``sym_ready`` is
+high from the start of a frame to its last symbol, whether or not symbols
+are offered, and it stays low while the symbol RAMs hold a frame that is not yet decoded, while
 ``CTRL.enable`` is clear between frames, and while the core domain is in
 reset. The source may stall at any time.
 
@@ -281,7 +282,8 @@ Concurrent requests
   place when both have been accepted. The block accepts one write and one
   read at a time: ``s_axi_awready`` and ``s_axi_wready`` stay low until
   ``s_axi_bvalid`` has been accepted, and ``s_axi_arready`` stays low until
-  ``s_axi_rvalid`` has been accepted.
+  ``s_axi_rvalid`` has been accepted. While no transfer is in progress the
+  three readies are high.
 * ``CTRL`` written while the core decodes: ``enable`` acts at the next frame
   boundary, ``irq_enable`` at once. ``SCRATCH`` can be written at any time.
 * W1C of ``frame_done`` while a clear is still in progress: the write
@@ -294,8 +296,9 @@ Each reset pin is asserted and released through a two-stage synchronizer
 of its own clock, so each domain enters and leaves reset on its own clock
 edges. The registers that drive a port or the other domain take the reset
 through their D inputs at the third rising edge after the pin changes.
-Every other register is cleared and released one edge later, so a port
-never offers a transfer to logic that is already in reset. Both clocks
+Every other register is cleared through its clear pin just after that
+same edge and released one edge later than the ports, so a port never
+offers a transfer to logic that is already in reset. Both clocks
 must run during reset, and a reset pin must stay low across at least three
 rising edges of its own clock, because a shorter pulse may be missed.
 

@@ -20,7 +20,7 @@ Hierarchy
      - job
    * - ``u_core_reset``, ``u_ctl_reset``
      - ``tcd_reset_sync``
-     - two-stage reset synchronizers, bypassed in scan mode
+     - two-stage reset synchronizers (synchronous reset of port and crossing registers) and a third register for the asynchronous clear of the rest, bypassed in scan mode
    * - ``u_load``
      - ``tcd_load``
      - symbol stream into the four symbol RAMs
@@ -54,8 +54,16 @@ Hierarchy
 
 Inside the units, the interleaver address logic stands in
 ``u_crossbar.u_read_interleaver``, ``u_crossbar.u_write_interleaver`` and
-``u_load.u_deinterleaver``, and each reset synchronizer's scan bypass is
-the library multiplexer ``u_scan_bypass``.
+``u_load.u_deinterleaver``. Each reset synchronizer's scan bypasses are
+the library multiplexers ``u_sync_bypass`` (synchronous reset, after
+``stage2_reg``) and ``u_scan_bypass`` (asynchronous clear, after
+``clear_reg``).
+
+The registers that take their reset through D leave reset one edge before
+the rest of their domain. At that edge their next state depends only on
+registers that are still cleared, such as ``u_load.frame_loaded`` in front
+of ``u_control.decoding``, so each of them leaves reset in its idle state
+and no unit starts while its neighbours are still held.
 
 Bit-sliced registers
 --------------------

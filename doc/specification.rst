@@ -339,7 +339,8 @@ after the second stage delays the domain reset by one edge and drives the
 asynchronous clear of every other flip-flop, so the logic behind a port
 enters reset only after the port has stopped offering transfers. A
 domain's ports therefore enter and leave reset at the third rising edge
-after the pin changes, and the rest of the domain one edge later. A reset
+after the pin changes. The rest of the domain is cleared just after that
+edge and released one edge later. A reset
 of one domain cannot disturb the other domain or a neighbour of the block.
 Both clocks must run while a reset pin is low.
 
