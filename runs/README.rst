@@ -99,3 +99,21 @@ otherwise; an empty cell was not measured in that run.
      - 0
      - 0
      - 815,335
+   * - `010 <010_reset_paths_and_clock_skew.rst>`_
+     - 9cdf8ec, then fbdd620
+     - reset paths and slack on the old layout, then the rebuilt layout
+     - +1.193
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 814,965
+   * - `011 <011_signoff_after_review.rst>`_
+     - 0d06956
+     - whole sign-off, PASS
+     - +1.193
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 814,965

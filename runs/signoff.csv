@@ -1,16 +1,16 @@
 name,figure,value
 madrone_tcd,bench_frame_cycles,7488
-madrone_tcd,cell_area_um2,815335
+madrone_tcd,cell_area_um2,814965
 madrone_tcd,core_area_um2,2.71236e+06
 madrone_tcd,die_area_um2,2.78571e+06
-madrone_tcd,excepted_endpoints,916
+madrone_tcd,excepted_endpoints,920
 madrone_tcd,exceptions,8
-madrone_tcd,hold_slack_ns,0.013164
+madrone_tcd,hold_slack_ns,0.026104
 madrone_tcd,max_delays_ns,66.085
 madrone_tcd,period_ns,8.695
-madrone_tcd,power_mw,65.8978
-madrone_tcd,setup_slack_ns,1.01013
-madrone_tcd,synth_cells,35294
+madrone_tcd,power_mw,65.6012
+madrone_tcd,setup_slack_ns,1.19258
+madrone_tcd,synth_cells,35256
 madrone_tcd,throughput_mbps,31.4554
-madrone_tcd,timed_endpoints,32132
-madrone_tcd,wire_length_um,3.60788e+06
+madrone_tcd,timed_endpoints,31922
+madrone_tcd,wire_length_um,3.60518e+06
