@@ -85,19 +85,19 @@ before anything was changed.
      - high
      - Every register that drives a port or a level to the other domain takes its reset through D from the second stage. A third register clears the rest one edge later, so no port offers a transfer to logic in reset.
      - ``make reset-paths`` (placed netlist, CI) and ``make reset-paths-routed`` (final netlist, ``make signoff``), sign-off ``slack``, ``test=core_reset`` and ``test=ctl_reset``
-     - fixed: the check failed on the layout of 9cdf8ec (86 endpoints); see runs/010 for the rebuilt layout
+     - fixed: the check failed on the layout of 9cdf8ec (86 endpoints, runs/010) and passes on the rebuilt one with 0 (runs/011), where sign-off ``slack`` and both reset runs passed
    * - DR-12
      - Software cleared ``frame_done`` while the next frame ended. A clear on the request level, or one that wins over a set in the same cycle, would erase that frame's end, so no interrupt follows and software waits forever.
      - high
      - The core clears once per request, on the request's first cycle, and a frame end in that cycle wins. ``interface.rst`` gives the handshake cycle by cycle.
      - the clear-race phase of the top-level testbench (a last beat at every core_clk edge of the handshake) and the exhaustive offset check of ``tcd_control``'s unit testbench
-     - already handled by the RTL; the tests are new (runs/010)
+     - already handled by the RTL: the race phase (k = -2 to 8) passed in sign-off ``bench`` and ``gatesim`` (runs/011), and the unit check passed on all 310 offsets; both were seen to fail on a clear that wins and on a level clear
    * - DR-13
      - The chip delivered ``ctl_clk`` 100 ps after ``core_clk``, within the skew that the integration notes allow. The constraints did not carry that skew, and on the layout of 9cdf8ec the path from ``u_control.clear_ack`` to ``u_registers.clear_request`` then missed hold by 38 ps at the fast corner.
      - high
      - The constraints add the 100 ps to the setup and hold uncertainty of every path between the clocks, and the layout is repaired against them.
      - sign-off ``slack`` in ``func`` and ``shift`` at every corner
-     - fixed: sign-off ``slack`` failed on the layout of 9cdf8ec with the skew added (hold -38 ps); see runs/010 for the rebuilt layout
+     - fixed: sign-off ``slack`` failed on the layout of 9cdf8ec with the skew added (hold -38 ps, runs/010) and passes on the rebuilt layout, whose worst path between the clocks keeps 85 ps at the fast corner (runs/011)
    * - DR-14
      - With one forward and one backward crossing register, decoder 2's metrics overwrote decoder 1's, so engine 1 started a half-iteration from the other constituent's metrics, and engine 0's last window read a backward word from the wrong iteration.
      - medium
@@ -109,4 +109,4 @@ before anything was changed.
      - medium
      - W stays at 16, the planned cell count is corrected in the specification, and W is raised only for a shown decoding need. The 112 cycles left at W = 16 hold nine added stages.
      - ``FIGURE frame_cycles`` of ``test=workload``
-     - already handled: W = 16 and 7,488 cycles (runs/009)
+     - already handled: W = 16 and 7,488 cycles (runs/011)

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Madrone-TCD reaches the chip as one hard macro on IHP SG13G2, a rectangle
-about 1,958 um wide and 1,306 um tall with a square left free at its
+2,041.44 um wide and 1,364.58 um tall with a square left free at its
 northeast corner for the chip's process and temperature monitor. Place it
 in R0, so that the symbol pins face the demodulator on the west edge and
 the decision pins face the framer on the east edge. The block runs on
@@ -10,17 +10,15 @@ the decision pins face the framer on the east edge. The block runs on
 its supply from the chip's TopMetal2 straps through its own TopMetal1
 straps, and uses no layer above TopMetal1.
 
-Nothing of the block is built yet. The outline, the keep-out and the pin
-positions below are the estimates of ``specification.rst`` and stay so
-until RTL freeze. The views, the ``make views`` target and every figure
-that a run gives are still to come, and this chapter names the run that
-made each figure once it exists.
+The figures in this chapter come from the routed layout of commit
+0d06956 (runs/010) unless a line names another run.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed and signed-off database
-into ``build/views/``.
+``make views`` builds every view from the routed database after the ECO
+stage into ``build/views/``, and ``make signoff`` adds the slice report.
+The views are built, not committed.
 
 .. list-table::
    :header-rows: 1
@@ -28,35 +26,35 @@ into ``build/views/``.
    * - view
      - file
      - content
-     - status
    * - GDS
      - ``madrone_tcd.gds``
-     - the full layout with fill, SRAM macros merged
-     - not yet built
+     - the full layout with filler cells and the SRAM macros merged, without metal or Activ fill
    * - LEF
      - ``madrone_tcd.lef``
      - outline, signal pins, TopMetal1 supply pins and obstructions on Metal1 to TopMetal1, none over the keep-out
-     - not yet built
    * - Liberty
-     - ``madrone_tcd_slow_1p08V_125C.lib``, ``madrone_tcd_typ_1p20V_25C.lib``, ``madrone_tcd_fast_1p32V_m40C.lib``
-     - timing and power at the ports, at the three corners
-     - not yet built
+     - ``madrone_tcd_slow.lib``, ``madrone_tcd_typ.lib``, ``madrone_tcd_fast.lib``
+     - timing at the ports at the slow (1.08 V, 125 C), typical and fast corners, each written in a session of its own
    * - netlist
      - ``madrone_tcd.v``
      - the final netlist with the stitched scan chains
-     - not yet built
    * - SPEF
-     - ``madrone_tcd_max.spef``, ``madrone_tcd_min.spef``
-     - parasitics extracted from the final layout, for the slow and the fast corner
-     - not yet built
+     - ``madrone_tcd_slow.spef``, ``madrone_tcd_typ.spef``, ``madrone_tcd_fast.spef``
+     - parasitics extracted from the final layout, capacitance scaled for each corner
    * - SDC
      - ``madrone_tcd_func.sdc``, ``madrone_tcd_shift.sdc``
      - the block's constraints in each mode, with the port budgets below
-     - not yet built
    * - slice report
-     - ``bit_slices.rpt``
+     - ``madrone_tcd_slices.rpt``
      - the scripted registers found outside their bit-slice column (target 0)
-     - not yet built
+
+The GDS carries no density fill. The kit's density deck, run on the block
+alone (``run_drc.py --density_only`` on the final GDS of commit 0d06956,
+runs/010), reports only minimum-density misses: the global minimum on
+Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the 800 um window
+minimum on Metal1 to Metal5. No maximum-density rule fails. Add the chip's
+fill over the block, except over the keep-out, and run the density rules
+on the chip.
 
 Clocks
 ------
@@ -117,14 +115,15 @@ IR run must be repeated with your pitch before hand-off.
 The block's static IR drop is limited to 3% of the supply per rail,
 counted from those crossings down to its cells. The drop of the chip's own
 grid down to the crossings adds to it, so the chip's IR budget must set
-aside the block's 3%. The block draws about 50 mA per rail (estimate before
-synthesis, replaced by the sign-off power run).
+aside the block's 3%. The block draws about 55 mA per rail (65.6 mW at 1.2 V in
+the sign-off power run, with the activity of the testbench's workload).
 
 Keep-out
 --------
 
 The keep-out is a square at the block's northeast corner, one fifth of the
-block height on a side (about 261 um). The block places no cells, routes
+block height on a side (272.92 um, from x = 1,768.52 um and
+y = 1,091.66 um to the corner). The block places no cells, routes
 no wire and draws no supply shape on Metal1 to TopMetal1 in it. The LEF
 leaves the square free of obstructions on every layer and gives the
 block's outline as the rectangle less the square, so you can place the
@@ -150,7 +149,7 @@ chains. No chain crosses a clock.
    * - 7
      - ``ctl_clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 131
+     - 132
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +243,7 @@ the north and south edges.
 
    * - edge
      - pins
-     - position (estimate)
+     - position
    * - west
      - ``sym_*``
      - at mid-height, beside the load unit

@@ -380,9 +380,9 @@ chains, chains 0 to 6 on ``core_clk`` and chain 7 on ``ctl_clk``. No chain
 crosses a clock. The chains are stitched by placement. The stitch keeps
 each reset synchronizer as one segment in D order (first stage into
 second) and never ends a chain on a first stage (DR-7). Chains 0 to 6 are
-balanced to within one flip-flop. The first placed netlist gives seven
-core chains of 1,067 to 1,068 flip-flops and one ctl chain of 131
-(``make scan-shift``).
+balanced to within one flip-flop. The routed netlist of commit 0d06956
+gives seven core chains of 1,056 to 1,057 flip-flops and one ctl chain of
+132 (``make scan-shift-routed``, runs/011).
 
 Cycle budget
 ------------
@@ -475,6 +475,11 @@ longer holds.
    * - keep-out
      - about 261 um square
      - 272.92 um square at the northeast corner
+
+The reset change of DR-11 (commit fbdd620) adds two delay registers and
+the reset gating in D, for 35,256 cells, 33,973 logic cells and 7,530
+flip-flops (runs/010). The outline stays as frozen, at 53.91% starting
+utilization.
 
 Starting utilization is the area of the synthesized cells, with every
 flip-flop counted at the area of the scan flip-flop that replaces it, plus
