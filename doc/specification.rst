@@ -635,10 +635,10 @@ states, 100 um for each net.
 
 The Metal4 and TopMetal1 pitches are multiples of the Metal4 track pitch
 (0.48 um), and both Metal5 pitches are multiples of the row height
-(3.78 um). The power is estimated at about 60 mW at 1.2 V, a
-third of it in RAM accesses (estimate before synthesis, to be replaced by
-the sign-off power run on the workload). That is 50 mA per rail, or
-20 mA/mm2 over the core less the keep-out. The derivation takes twice that
+(3.78 um). The grid was derived from the plan's estimate of about 60 mW
+at 1.2 V, a third of it in RAM accesses, which is 50 mA per rail or
+20 mA/mm2 over the core less the keep-out. The sign-off power run on the
+workload later gave 65.6 mW (runs/011), within the margin below. The derivation takes twice that
 density (40 mA/mm2) for the engines and the busy RAMs.
 
 The sheet and via resistances are the ``RESISTANCE`` values of the kit's
@@ -736,7 +736,7 @@ together in Verilator.
    * - ``test=stalls`` (seeds 1 and 2)
      - random valid and ready stalls on both streams
    * - ``test=registers``
-     - every register and reset value, byte strobes, unmapped addresses, read and write of one register in the same cycle, write address and data in either order
+     - every register and reset value, byte strobes, unmapped addresses, read and write of one register in the same cycle, write address and data in either order, and the ``frame_done`` clear race: a frame's last beat accepted at each core_clk edge from -2 to 8 around a W1C (DR-12)
    * - ``test=core_reset``
      - ``core_rst_n`` alone during a load and during decoding, with a symbol, a decision beat and an AXI access in the first cycle after the release
    * - ``test=ctl_reset``
@@ -765,6 +765,7 @@ The other checks are these:
 * gate-level simulation of the synthesized and the final netlist, from three random starts and from all ones (sign-off ``gatesim``)
 * mutants in CI from the first landing whose testbench passes, and coverage from RTL freeze on
 * equivalence of the last netlist of the CI flow with the RTL
+* the reset-path check (``scripts/check_reset_paths.tcl``), which traces the clear-to-Q arcs and fails on any reset that reaches a functional port or the other domain through a clear pin (DR-11), on the placed netlist in CI and on the final netlist in ``make signoff``
 * the floorplan checker, which holds the placed design and the flow's settings to the utilization, keep-out, pin sides, macro orientation, scan chains and routing layers of this chapter
 * the slice report after routing
 
@@ -772,16 +773,17 @@ CI runs ``signoff run --only lock,design,bench``, the flow through global
 placement, which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply, the equivalence
 check, ``signoff run --early`` on the placed design and the floorplan
-checker. ``make signoff`` rebuilds the block from a clean checkout to GDS
-and runs ``signoff run signoff/madrone_tcd.toml`` with the scan shift
-simulation, the four-state simulation and the slice report. The block has
+checker, and the reset-path check. ``make signoff`` rebuilds the block
+from a clean checkout to GDS and runs ``signoff run
+signoff/madrone_tcd.toml`` with the scan shift simulation, the reset-path
+check, the four-state simulation and the slice report. The block has
 no hierarchy of hardened parts, so no separate flat-timing check is needed.
 The block is signed off when that run gives ``SIGNOFF PASS`` and these
 scripts pass. Until then each miss stands in ``signoff/pending`` with its
 figure.
 
-None of these runs exists yet. ``design_review.rst`` lists the runs that
-cover each review finding and their status.
+``runs/`` records each run, and ``design_review.rst`` lists the runs
+that cover each review finding and their status.
 
 Flow
 ----

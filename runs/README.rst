@@ -117,3 +117,12 @@ otherwise; an empty cell was not measured in that run.
      - 0
      - 0
      - 814,965
+   * - `012 <012_signoff_confirmation.rst>`_
+     - 5a2451d
+     - whole sign-off, PASS
+     - +1.193
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 814,965
