@@ -271,6 +271,10 @@ earlier write in progress):
 A frame whose last decision beat is accepted at core_clk edge 4 or later
 therefore leaves ``frame_done`` set (and ``irq`` high if enabled), and one
 whose last beat is accepted at edge 3 or earlier is cleared by the write.
+The clear does not wait for ``s_axi_bready``. A response held by a low
+``s_axi_bready`` leaves these edges unchanged, and a read of ``STATUS``
+accepted while it is held returns ``frame_done = 0`` unless a frame has
+ended at edge 4 or later.
 
 Concurrent requests
 -------------------
