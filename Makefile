@@ -19,6 +19,7 @@ help:
 	@echo "make synth            synthesis"
 	@echo "make flow-ci          layout through placement repair, with its checks"
 	@echo "make signoff          every stage to GDS, the ECO, the views, the whole sign-off run and own checks"
+	@echo "                      (RELEASE=--release for the release bars, RECORD=--record to renew runs/signoff.csv)"
 	@echo "make views            hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views; make signoff adds the slice report"
 
 # Reference model and its cases
@@ -48,14 +49,20 @@ STA ?= sta
 STD_CELL_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIBS := $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-RESET_CHECK = RESET_CHECK_LIBS="$(STD_CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
-  RESET_CHECK_SDC=constraints/madrone_tcd_func.sdc $(STA) -no_splash -exit scripts/check_reset_paths.tcl
+RESET_CHECK = RESET_CHECK_LIBS="$(STD_CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" $(STA) -no_splash -exit scripts/check_reset_paths.tcl
+RESET_MODES := func shift
 reset-paths: $(PLACED_NETLIST)
-	RESET_CHECK_NETLIST=$(PLACED_NETLIST) RESET_CHECK_REPORT=build/reset_paths/placed.rpt $(RESET_CHECK)
+	for mode in $(RESET_MODES); do \
+	  RESET_CHECK_MODE=$$mode RESET_CHECK_SDC=constraints/madrone_tcd_$$mode.sdc RESET_CHECK_NETLIST=$(PLACED_NETLIST) \
+	    RESET_CHECK_REPORT=build/reset_paths/placed_$$mode.rpt $(RESET_CHECK) || exit 1; \
+	done
 
 reset-paths-routed:
-	RESET_CHECK_NETLIST=$(ECO_RESULTS)/6_final.v RESET_CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  RESET_CHECK_REPORT=build/reset_paths/final.rpt $(RESET_CHECK)
+	for mode in $(RESET_MODES); do \
+	  RESET_CHECK_MODE=$$mode RESET_CHECK_SDC=constraints/madrone_tcd_$$mode.sdc \
+	    RESET_CHECK_NETLIST=$(ECO_RESULTS)/6_final.v RESET_CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    RESET_CHECK_REPORT=build/reset_paths/final_$$mode.rpt $(RESET_CHECK) || exit 1; \
+	done
 
 # Every stage to GDS, the ECO on the routed database and the hand-off views
 ECO_DEF := $(ECO_RESULTS)/6_final.def
@@ -66,9 +73,10 @@ signoff-layout: synth
 	$(MAKE) --no-print-directory flow-check flow-slices FLOW_CHECK_DEF=$(ECO_DEF) FLOW_SLICE_DEF=$(ECO_DEF)
 	cp $(FLOW_REPORTS)/slice_report.rpt $(VIEWS_DIR)/madrone_tcd_slices.rpt
 
-# The whole sign-off run on the final layout; RECORD=--record renews runs/signoff.csv
+# The whole sign-off run on the final layout; RECORD=--record renews runs/signoff.csv, and
+# RELEASE=--release applies the release bars, under which nothing may stand open
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(RECORD) --out build/signoff/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(RECORD) $(RELEASE) --out build/signoff/full
 
 # Rebuild everything from a clean checkout and sign it off, with the project's own checks
 SIGNOFF_STEPS := model-test signoff-layout signoff-run scan-shift-routed reset-paths-routed xcheck equiv

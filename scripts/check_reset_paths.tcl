@@ -3,12 +3,15 @@
 # Timing analysis checks recovery and removal at a register's asynchronous
 # clear but does not trace the clear through to Q. A register that drives a
 # port or the other clock domain must therefore take its reset through D.
-# This check turns the clear-to-Q arcs on and fails on any path that runs
-# from a reset through a clear pin to a functional output port or to a
-# register of the other clock. The scan outputs are left out, because in
-# func they carry the last register of a chain and no function.
+# This check turns the clear-to-Q arcs on. In func it fails on any path that
+# runs from a register through a clear pin to a functional output port or to
+# a register of the other clock. The scan outputs carry no function in func,
+# so they are judged in shift, where the tester strobes them. There the reset
+# pins drive every clear directly, so neither a register nor a reset pin may
+# reach a scan output through a clear pin: a chain must end on a register
+# that no reset clears, or a reset would change its output between strobes.
 
-foreach name {RESET_CHECK_NETLIST RESET_CHECK_SDC RESET_CHECK_LIBS RESET_CHECK_REPORT} {
+foreach name {RESET_CHECK_NETLIST RESET_CHECK_SDC RESET_CHECK_LIBS RESET_CHECK_REPORT RESET_CHECK_MODE} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     puts "reset paths: FAIL, $name is not set"
     exit 1
@@ -49,7 +52,11 @@ if { [info exists ::env(RESET_CHECK_SPEF)] && $::env(RESET_CHECK_SPEF) ne "" } {
   read_sdc $::env(RESET_CHECK_SDC)
   set parasitics "no parasitics, ideal clocks"
 }
-note "reset paths: $::env(RESET_CHECK_NETLIST), $parasitics"
+set mode $::env(RESET_CHECK_MODE)
+if { $mode ni {func shift} } {
+  fail "mode '$mode' is neither func nor shift"
+}
+note "reset paths: $::env(RESET_CHECK_NETLIST), $mode mode ($::env(RESET_CHECK_SDC)), $parasitics"
 
 # Collect the clear pins
 set clear_pins [all_registers -async_pins]
@@ -68,20 +75,43 @@ if { [llength $internal] == 0 } {
 
 # Name the endpoints that a reset must reach only through D
 set functional_outputs {}
+set scan_outputs {}
 foreach port [all_outputs] {
-  if { ![string match scan_out* [get_full_name $port]] } {
+  if { [string match scan_out* [get_full_name $port]] } {
+    lappend scan_outputs $port
+  } else {
     lappend functional_outputs $port
   }
+}
+if { [llength $scan_outputs] == 0 } {
+  fail "no scan_out port"
 }
 set core_start [all_registers -clock core_clk -clock_pins]
 set ctl_start [all_registers -clock ctl_clk -clock_pins]
 set core_data [all_registers -clock core_clk -data_pins]
 set ctl_data [all_registers -clock ctl_clk -data_pins]
-set groups [list \
-  "core_clk to the ports" $core_start $functional_outputs \
-  "ctl_clk to the ports" $ctl_start $functional_outputs \
-  "core_clk to ctl_clk registers" $core_start $ctl_data \
-  "ctl_clk to core_clk registers" $ctl_start $core_data]
+if { $mode eq "func" } {
+  set groups [list \
+    "core_clk to the ports" $core_start $functional_outputs \
+    "ctl_clk to the ports" $ctl_start $functional_outputs \
+    "core_clk to ctl_clk registers" $core_start $ctl_data \
+    "ctl_clk to core_clk registers" $ctl_start $core_data]
+  foreach port $scan_outputs {
+    note "reset paths: [get_full_name $port] left out in func, where it carries a chain's last register and no function; judged in shift"
+  }
+} else {
+  set reset_ports [get_ports {core_rst_n ctl_rst_n}]
+  set groups [list \
+    "core_clk to the scan outputs" $core_start $scan_outputs \
+    "ctl_clk to the scan outputs" $ctl_start $scan_outputs \
+    "reset pins to the scan outputs" $reset_ports $scan_outputs]
+  note "reset paths: [llength $functional_outputs] functional outputs left out in shift, where they carry no function"
+
+  # Show that the clears are traced from the reset pins, which drive them directly in shift
+  if { [llength [find_timing_paths -from $reset_ports -through $clear_pins -path_delay max -group_path_count 1]] == 0 } {
+    fail "no path runs from a reset pin through a clear pin, so the bypass is not traced"
+  }
+}
 foreach pin $clear_pins {
   set is_clear([get_full_name $pin]) 1
 }
@@ -117,6 +147,6 @@ foreach {label starts endpoints} $groups {
 if { $total > 0 } {
   fail "$total paths reach a port or the other domain through a clear pin"
 }
-note "reset paths: PASS, no reset reaches a port or the other domain through a clear pin"
+note "reset paths: PASS, no reset reaches a judged port or the other domain through a clear pin in $mode"
 close $report
 exit 0
