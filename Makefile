@@ -10,7 +10,8 @@ SIGNOFF_CONFIG := signoff/madrone_tcd.toml
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci model-test cases signoff-function early signoff signoff-layout signoff-run reset-paths reset-paths-routed clean
+.PHONY: help ci model-test cases signoff-function early signoff signoff-layout signoff-run reset-paths reset-paths-routed \
+  views-check-layout clean
 
 help:
 	@echo "make ci               the CI steps (model, bench, synthesis, equivalence, flow to placement, checks)"
@@ -72,6 +73,22 @@ signoff-layout: synth
 	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_RESULTS)
 	$(MAKE) --no-print-directory flow-check flow-slices FLOW_CHECK_DEF=$(ECO_DEF) FLOW_SLICE_DEF=$(ECO_DEF)
 	cp $(FLOW_REPORTS)/slice_report.rpt $(VIEWS_DIR)/madrone_tcd_slices.rpt
+
+# Hand-off views read back as the chip will read them: the abstract's pins, outline and keep-out
+# against the final DEF, the netlist against the DEF, and the abstract placed beside a cell in the
+# keep-out
+VIEW_PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+VIEW_MACRO_LEFS = $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+OPENROAD ?= openroad
+
+views-check-layout: $(VIEWS_DIR)/madrone_tcd.lef $(VIEWS_DIR)/madrone_tcd.v
+	$(PYTHON) scripts/check_views_layout.py --def $(ECO_DEF) --lef $(VIEWS_DIR)/madrone_tcd.lef \
+	  --netlist $(VIEWS_DIR)/madrone_tcd.v --tech-lef $(VIEW_PLATFORM_LEF)/sg13g2_tech.lef \
+	  --cell-lef $(VIEW_PLATFORM_LEF)/sg13g2_stdcell.lef $(VIEW_MACRO_LEFS)
+	ABSTRACT_LEF=$(VIEWS_DIR)/madrone_tcd.lef OVERLAP_WORK=$(VIEWS_DIR)/work/overlap KEEPOUT_FRACTION=0.2 \
+	  TECH_LEF=$(VIEW_PLATFORM_LEF)/sg13g2_tech.lef SC_LEF=$(VIEW_PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_abstract_overlap.tcl
 
 # The whole sign-off run on the final layout; RECORD=--record renews runs/signoff.csv, and
 # RELEASE=--release applies the release bars, under which nothing may stand open

@@ -31,7 +31,7 @@ The views are built, not committed.
      - the full layout with filler cells and the SRAM macros merged, without metal or Activ fill
    * - LEF
      - ``madrone_tcd.lef``
-     - outline, signal pins, TopMetal1 supply pins and obstructions on Metal1 to TopMetal1, none over the keep-out
+     - size, outline as OVERLAP shapes, signal pins, TopMetal1 supply pins and obstructions on Metal1 to TopMetal1, none over the keep-out
    * - Liberty
      - ``madrone_tcd_slow.lib``, ``madrone_tcd_typ.lib``, ``madrone_tcd_fast.lib``
      - timing at the ports at the slow (1.08 V, 125 C), typical and fast corners, each written in a session of its own
@@ -124,10 +124,22 @@ Keep-out
 The keep-out is a square at the block's northeast corner, one fifth of the
 block height on a side (272.92 um, from x = 1,768.52 um and
 y = 1,091.66 um to the corner). The block places no cells, routes
-no wire and draws no supply shape on Metal1 to TopMetal1 in it. The LEF
-leaves the square free of obstructions on every layer and gives the
-block's outline as the rectangle less the square, so you can place the
-monitor there and route to it. Your TopMetal2 straps may cross it.
+no wire and draws no supply shape on Metal1 to TopMetal1 in it. Your
+TopMetal2 straps may cross it.
+
+The LEF gives the full rectangle as the block's SIZE and leaves the
+square free of obstructions on every layer, so you can route to the
+monitor there. Two rectangles on the kit's OVERLAP layer give the outline
+without the square, which is how LEF describes a rectilinear block. A
+placer that reads them lets you place the monitor in the square, and one
+that takes the SIZE alone reports the monitor as an overlap with the
+block. In OpenROAD 26Q2, the detailed placer and the overlap check of
+``check_placement`` read the shapes. The padding check of
+``check_placement`` can still name the block when a cell stands in the
+square, and that report must then be judged by hand.
+``scripts/check_abstract_overlap.tcl`` places the block with a cell in
+the square in OpenROAD, once with the OVERLAP shapes and once without
+them.
 
 Scan
 ----

@@ -36,17 +36,31 @@ proc box_minus { box cut } {
   return $parts
 }
 
+# Outline for the chip's placer: the die less the keep-out, as OVERLAP shapes. The abstract is
+# written in die coordinates, so the die must start at the origin.
+lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+if { abs($die_x0) > 1e-3 || abs($die_y0) > 1e-3 } {
+  utl::error FLW 1044 "The die starts at $die_x0 $die_y0, not at the origin of the abstract."
+}
+set outline [box_minus [list $die_x0 $die_y0 $die_x1 $die_y1] $keepout]
+
 set stream [open $::env(VIEW_DIR)/work/full.lef r]
 set lines [split [read $stream] \n]
 close $stream
 set output {}
 set in_obstruction 0
+set obstructions 0
 set cut 0
 foreach line $lines {
   if { [regexp {^\s*OBS\s*$} $line] } {
     set in_obstruction 1
-  } elseif { $in_obstruction && [regexp {^\s*END\s*$} $line] } {
+    incr obstructions
+  } elseif { $in_obstruction && [regexp {^(\s*)END\s*$} $line -> indent] } {
     set in_obstruction 0
+    lappend output "$indent  LAYER OVERLAP ;"
+    foreach part $outline {
+      lappend output [format "%s    RECT %.3f %.3f %.3f %.3f ;" $indent {*}$part]
+    }
   }
   if { $in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1] } {
     set parts [box_minus [list $x0 $y0 $x1 $y1] $keepout]
@@ -63,10 +77,14 @@ foreach line $lines {
   }
   lappend output $line
 }
+if { $obstructions != 1 } {
+  utl::error FLW 1045 "The abstract has $obstructions OBS sections, where one was expected."
+}
 set stream [open $lef w]
 puts -nonewline $stream [join $output \n]
 close $stream
 utl::info FLW 1041 "Cut the keep-out out of $cut obstructions of the abstract."
+utl::info FLW 1046 "Gave the abstract [llength $outline] OVERLAP shapes around the keep-out."
 
 # Check the result: no obstruction or pin shape may reach into the keep-out
 set stream [open $lef r]
@@ -81,5 +99,25 @@ foreach {match x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s
 }
 if { $inside > 0 } {
   utl::error FLW 1042 "$inside shapes of the abstract reach into the keep-out."
+}
+
+# Check the outline: SIZE is the die, and the OVERLAP shapes cover it but for the keep-out
+if { ![regexp {\n\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> width height]
+     || abs($width - ($die_x1 - $die_x0)) > 1e-3 || abs($height - ($die_y1 - $die_y0)) > 1e-3 } {
+  utl::error FLW 1047 [format "The SIZE of the abstract is not the die, %.3f by %.3f um." \
+    [expr { $die_x1 - $die_x0 }] [expr { $die_y1 - $die_y0 }]]
+}
+if { ![regexp {\n\s*LAYER\s+OVERLAP\s*;\s*\n((?:\s*RECT[^;]*;\s*\n)+)} $text -> overlap_rects] } {
+  utl::error FLW 1048 "The abstract has no OVERLAP shapes."
+}
+set covered 0.0
+foreach {match x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $overlap_rects] {
+  set covered [expr { $covered + ($x1 - $x0) * ($y1 - $y0) }]
+}
+lassign $keepout kx0 ky0 kx1 ky1
+set expected [expr { ($die_x1 - $die_x0) * ($die_y1 - $die_y0) - ($kx1 - $kx0) * ($ky1 - $ky0) }]
+if { abs($covered - $expected) > 1e-2 } {
+  utl::error FLW 1049 [format "The OVERLAP shapes cover %.3f um2, not the die less the keep-out (%.3f um2)." \
+    $covered $expected]
 }
 utl::info FLW 1043 [format "Abstract %s leaves the keep-out %.2f %.2f %.2f %.2f free." $lef {*}$keepout]
