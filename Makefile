@@ -11,7 +11,7 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
 .PHONY: help ci model-test cases signoff-function early signoff signoff-layout signoff-run reset-paths reset-paths-routed \
-  views-check-layout clean
+  views-check-layout clock-tree-report cell-counts clean
 
 help:
 	@echo "make ci               the CI steps (model, bench, synthesis, equivalence, flow to placement, checks)"
@@ -64,6 +64,27 @@ reset-paths-routed:
 	    RESET_CHECK_NETLIST=$(ECO_RESULTS)/6_final.v RESET_CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
 	    RESET_CHECK_REPORT=build/reset_paths/final_$$mode.rpt $(RESET_CHECK) || exit 1; \
 	done
+
+# Clock latency, skew and the ctl_clk delay chain of the final layout, each corner in a session of
+# its own, with the standard-cell views that the flow times with
+SRAM_FAST_LIBS := $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+CLOCK_TREE_DIR ?= build/clock_tree
+CLOCK_REPORT = CLOCK_REPORT_NETLIST=$(ECO_RESULTS)/6_final.v CLOCK_REPORT_SDC=constraints/madrone_tcd_func.sdc \
+  $(STA) -no_splash -exit scripts/clock_tree_report.tcl
+clock-tree-report:
+	CLOCK_REPORT_CORNER=slow CLOCK_REPORT_SPEF=$(VIEWS_DIR)/madrone_tcd_slow.spef CLOCK_REPORT_FILE=$(CLOCK_TREE_DIR)/slow.rpt \
+	  CLOCK_REPORT_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)" \
+	  $(CLOCK_REPORT)
+	CLOCK_REPORT_CORNER=fast CLOCK_REPORT_SPEF=$(VIEWS_DIR)/madrone_tcd_fast.spef CLOCK_REPORT_FILE=$(CLOCK_TREE_DIR)/fast.rpt \
+	  CLOCK_REPORT_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)" \
+	  $(CLOCK_REPORT)
+
+# Cells of every stage database by class, and what each stage added or removed
+cell-counts:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/cell_count_report.tcl RUN_LOG_NAME_STEM=cell_count \
+	  CELL_COUNT_NETLIST=$(abspath $(FLOW_NETLIST)) CELL_COUNT_RESULTS=$(FLOW_RESULTS) \
+	  CELL_COUNT_ECO_RESULTS=$(ECO_RESULTS) CELL_COUNT_REPORT=$(FLOW_REPORTS)/cell_count.rpt
 
 # Every stage to GDS, the ECO on the routed database and the hand-off views
 ECO_DEF := $(ECO_RESULTS)/6_final.def
