@@ -11,7 +11,7 @@ PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
 .PHONY: help ci model-test cases signoff-function early signoff signoff-layout signoff-run reset-paths reset-paths-routed \
-  views-check-layout clock-tree-report cell-counts clean
+  views-check views-check-layout views-check-timing clock-tree-report cell-counts clean
 
 help:
 	@echo "make ci               the CI steps (model, bench, synthesis, equivalence, flow to placement, checks)"
@@ -48,8 +48,8 @@ scan-shift: $(PLACED_NETLIST)
 # Reset paths through clear pins, on the placed and on the final netlist
 STA ?= sta
 STD_CELL_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_SLOW_LIBS := $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 RESET_CHECK = RESET_CHECK_LIBS="$(STD_CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" $(STA) -no_splash -exit scripts/check_reset_paths.tcl
 RESET_MODES := func shift
 reset-paths: $(PLACED_NETLIST)
@@ -65,10 +65,32 @@ reset-paths-routed:
 	    RESET_CHECK_REPORT=build/reset_paths/final_$$mode.rpt $(RESET_CHECK) || exit 1; \
 	done
 
+# Hand-off timing views read back at each corner after the sign-off run: the constraints on the
+# netlist with the hand-off parasitics, then the Liberty in a stand-in top, both against sign-off's
+# figures. The constraints check writes the flat figures that the Liberty check reads.
+VIEWS_CHECK_SIGNOFF ?= build/signoff/full
+VIEWS_CHECK_WORK ?= build/views_check
+VIEWS_CHECK_CORNERS := slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C fast:fast_1p32V_m40C:fast_1p32V_m55C
+views-check-timing:
+	@status=0; for entry in $(VIEWS_CHECK_CORNERS); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  cells=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$2.lib; \
+	  libs="$$cells $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$$3.lib)"; \
+	  for mode in func shift; do \
+	    VIEWS_CHECK_DIR=$(VIEWS_DIR) VIEWS_CHECK_MODE=$$mode VIEWS_CHECK_CORNER=$$1 VIEWS_CHECK_LIBS="$$libs" \
+	      VIEWS_CHECK_SIGNOFF=$(VIEWS_CHECK_SIGNOFF) VIEWS_CHECK_WORK=$(VIEWS_CHECK_WORK) \
+	      $(STA) -no_splash -threads 4 -exit scripts/check_views_constraints.tcl || status=1; \
+	  done; \
+	  VIEWS_CHECK_DIR=$(VIEWS_DIR) VIEWS_CHECK_CORNER=$$1 VIEWS_CHECK_LIBS=$$cells \
+	    VIEWS_CHECK_SIGNOFF=$(VIEWS_CHECK_SIGNOFF) VIEWS_CHECK_WORK=$(VIEWS_CHECK_WORK) \
+	    $(STA) -no_splash -threads 4 -exit scripts/check_views_timing.tcl || status=1; \
+	done; exit $$status
+
+views-check: views-check-layout views-check-timing
+
 # Clock latency, skew and the ctl_clk delay chain of the final layout, each corner in a session of
 # its own, with the standard-cell views that the flow times with
-SRAM_FAST_LIBS := $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+SRAM_FAST_LIBS := $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 CLOCK_TREE_DIR ?= build/clock_tree
 CLOCK_REPORT = CLOCK_REPORT_NETLIST=$(ECO_RESULTS)/6_final.v CLOCK_REPORT_SDC=constraints/madrone_tcd_func.sdc \
   $(STA) -no_splash -exit scripts/clock_tree_report.tcl
@@ -99,8 +121,7 @@ signoff-layout: synth
 # against the final DEF, the netlist against the DEF, and the abstract placed beside a cell in the
 # keep-out
 VIEW_PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-VIEW_MACRO_LEFS = $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+VIEW_MACRO_LEFS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 OPENROAD ?= openroad
 
 views-check-layout: $(VIEWS_DIR)/madrone_tcd.lef $(VIEWS_DIR)/madrone_tcd.v
@@ -117,7 +138,8 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(RECORD) $(RELEASE) --out build/signoff/full
 
 # Rebuild everything from a clean checkout and sign it off, with the project's own checks
-SIGNOFF_STEPS := model-test signoff-layout signoff-run scan-shift-routed reset-paths-routed xcheck equiv
+SIGNOFF_STEPS := model-test signoff-layout signoff-run views-check clock-tree-report cell-counts scan-shift-routed \
+  reset-paths-routed xcheck equiv
 signoff:
 	LOG_DIR=build/signoff/logs scripts/run_steps.sh $(SIGNOFF_STEPS)
 
