@@ -10,15 +10,21 @@ the decision pins face the framer on the east edge. The block runs on
 its supply from the chip's TopMetal2 straps through its own TopMetal1
 straps, and uses no layer above TopMetal1.
 
-The figures in this chapter come from the routed layout of commit
-0d06956 (runs/010) unless a line names another run.
+The figures in this chapter come from the release layout, built and
+signed off with ``make signoff RELEASE=--release`` on commit 3014c60
+(runs/013), unless a line names another run.
 
 Hand-off views
 --------------
 
 ``make views`` builds every view from the routed database after the ECO
 stage into ``build/views/``, and ``make signoff`` adds the slice report.
-The views are built, not committed.
+The views are built, not committed. Every view below was built by
+``make signoff RELEASE=--release`` from a clean checkout of commit
+3014c60 (runs/013). Built again from that commit, every view is the
+same file but for the GDS time stamps and the path named in the first
+line of the slice report. ``make views-check`` then reads them back as a chip flow
+does (see Reading the views back).
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +62,81 @@ minimum on Metal1 to Metal5. No maximum-density rule fails. Add the chip's
 fill over the block, except over the keep-out, and run the density rules
 on the chip.
 
+Reading the views back
+----------------------
+
+``make views-check`` reads the views as a chip flow does, after the
+sign-off run, and fails on any mismatch or on a file that it cannot read.
+Each part was seen to fail on a damaged copy of its view (runs/013).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read against
+     - result (runs/013)
+   * - LEF
+     - the final DEF: every signal and supply pin with its direction, layer and shapes, the size, the OVERLAP outline and the keep-out
+     - 177 pins and 215 pin shapes equal, OVERLAP covers the die less the keep-out, nothing in the keep-out
+   * - LEF in a placer
+     - the block placed in OpenROAD with a cell in the keep-out, with and without the OVERLAP shapes
+     - no overlap with them, an overlap without them
+   * - netlist
+     - the final DEF, fill cells left out
+     - 43,458 instances, 43,940 nets and 160,994 connections equal
+   * - SDC and SPEF
+     - each mode's SDC on the hand-off netlist and SPEF at each corner, against sign-off's worst slack
+     - every object matched, no unconstrained endpoint, worst slack within 0.070 ns of sign-off's (tolerance 0.174 ns)
+   * - Liberty
+     - each corner's view as a black box in a stand-in top that drives and loads the ports as the SDC does, port by port against the flat timing
+     - within 0.070 ns on every port group; the reset pins are shown, not judged (see below)
+
+The reset pins are bounded in the block by a maximum delay that leaves out
+the clock latency, while a Liberty arc starts at the clock pin and
+includes it. The Liberty therefore reads the reset pins about one clock
+latency more optimistically than the block's own timing, which has at
+least 4.6 ns of slack on them. Both pins are asynchronous and
+synchronized inside the block (see Resets), so the chip needs no setup
+arc on them, only a clean edge.
+
+Corners
+-------
+
+The block is signed off at three corners, with extracted parasitics and
+5% on-chip variation early and late on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAM macros
+     - checks
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - setup and hold
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - setup and hold, power
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - hold
+
+The kit characterizes its SRAM macros at -55 C for the fast corner and
+has no -40 C view, so the fast corner pairs the macros at -55 C with the
+cells at -40 C, and the block's fast Liberty view is written from that
+pair. A colder macro is faster, so its clock-to-output and the hold
+margin of the paths that it launches are judged pessimistically. The
+setup and hold times at the macro inputs are taken as the kit gives them
+at -55 C, and nothing in the kit shows how they move between -55 C and
+-40 C. The worst hold path of the block at the fast corner ends at an SRAM
+data input (``u_symbol_ram_natural1``, 26 ps of slack, runs/013), so use
+the same pairing at the chip's fast corner and keep that path in mind if
+your own corner differs.
+
 Clocks
 ------
 
@@ -74,6 +155,55 @@ between the two clocks, and no more. Inside the block, its own tree
 balances ``ctl_clk`` against ``core_clk``. The timing arcs of the Liberty
 views start at the clock pins, so the block's internal clock latency is
 part of them and you balance the chip's trees to the pins.
+
+``core_clk`` enters on the south edge at x = 1,298.40 um and ``ctl_clk``
+on the north edge at x = 1,678.56 um, both on Metal2. Inside the block,
+``core_clk`` drives a tree of 1,262 buffers and eight branch buffers, one
+for each SRAM macro and the registers that capture its read data, so the
+SRAM clock pins see the edge earlier than most registers. ``ctl_clk`` passes a chain of 14 ``sg13g2_buf_1`` before its tree,
+so that its registers see the edge about as late as those of ``core_clk``.
+The table gives the latency from each clock pin to the sinks
+(``make clock-tree-report`` on the hand-off netlist and parasitics,
+runs/013).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - sinks
+     - slow, min to max
+     - slow skew
+     - fast, min to max
+     - fast skew
+   * - ``core_clk``
+     - 7,398 flip-flops and clock gates
+     - 1.721 to 2.011 ns
+     - 0.290 ns
+     - 0.682 to 0.817 ns
+     - 0.135 ns
+   * - ``core_clk``
+     - 10 SRAM clock pins
+     - 1.052 to 1.526 ns
+     - 0.473 ns
+     - 0.419 to 0.622 ns
+     - 0.202 ns
+   * - ``ctl_clk``
+     - 132 flip-flops
+     - 1.941 to 1.949 ns
+     - 0.007 ns
+     - 0.808 to 0.811 ns
+     - 0.002 ns
+
+The delay chain takes 1.479 ns at the slow corner and 0.618 ns at the fast
+corner. The mean register arrival of ``ctl_clk`` is 0.100 ns (slow) and
+0.064 ns (fast) later than that of ``core_clk``, which the block's own
+timing of the paths between the clocks includes. The Liberty views give
+the same insertion delay as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin. On sign-off's own
+extraction the same script reads the register latencies about 5% later
+(1.902 ns mean at slow against 1.845 ns) and the difference between the
+clocks smaller (0.036 ns at slow); the hand-off parasitics come from the
+flow's extraction rules, and sign-off extracts with the kit's.
 
 In the test modes both clock pins run at 25 MHz. Drive them from the same
 test clock, with aligned edges, because capture uses the functional paths
@@ -115,8 +245,10 @@ IR run must be repeated with your pitch before hand-off.
 The block's static IR drop is limited to 3% of the supply per rail,
 counted from those crossings down to its cells. The drop of the chip's own
 grid down to the crossings adds to it, so the chip's IR budget must set
-aside the block's 3%. The block draws about 55 mA per rail (65.6 mW at 1.2 V in
-the sign-off power run, with the activity of the testbench's workload).
+aside the block's 3%. With the straps above, the block's worst static drop is 0.0838% of the
+supply (runs/013). The block draws about 55 mA per rail (65.6 mW at 1.2 V
+in the sign-off power run at the typical corner, with the activity of the
+testbench's workload, runs/013).
 
 Keep-out
 --------
@@ -183,7 +315,9 @@ chains. No chain crosses a clock.
      - 0
      - both at 25 MHz
 
-In functional use you must tie ``scan_mode`` and ``scan_en`` low.
+Every chain ends on a flip-flop without a reset, so a reset pin never
+changes a scan output between shift clocks (``make reset-paths-routed``,
+shift mode, runs/013). In functional use you must tie ``scan_mode`` and ``scan_en`` low.
 ``scan_en`` is also the test enable of the block's clock gates, and the
 block buffers it inside. A full load of the longest chain takes 1,057
 shift cycles, 42.3 us at 25 MHz.
@@ -191,7 +325,18 @@ shift cycles, 42.3 us at 25 MHz.
 Port budgets
 ------------
 
-The budgets hold in both modes. The input budget is the part of the cycle
+The budgets hold in both modes. They count from the clock edge as it
+reaches the block's port registers (their mean clock arrival, 1.81 ns
+for ``core_clk`` and 1.85 ns for ``ctl_clk`` after the pin edge at the
+slow corner, 0.77 and 0.78 ns at the fast corner, sign-off ``clocks``,
+runs/013), not from the clock pin. If you balance your own tree to the block's clock pins, your
+registers at the interface see the edge that much earlier than the
+block's. Your outputs then gain that time for setup but must hold it
+longer into the block, and the hold arcs of the Liberty views, which
+count from the pin, show it: about 1 ns on the AXI inputs at the slow
+corner and 0.4 ns at the fast corner. Either balance the interface
+registers to the block's insertion delay or time the interface with the
+Liberty views. The input budget is the part of the cycle
 that your logic may use before the block's pin. The block's outputs are
 valid at the pin no later than the time given after the clock edge, so
 your side gets the output budget for its wires and setup. Minimum input

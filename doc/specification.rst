@@ -356,8 +356,10 @@ These registers take the reset through D:
    * - ``core_clk``
      - ``sym_ready`` with the load position and frame flag behind ``busy``, ``dec_valid``, ``dec_data``, ``dec_last``, ``sending``, ``decoding``, ``frame_done``, ``clear_ack``, ``FRAME_COUNT``, ``ERROR_COUNT``
 
-The scan outputs are left out, because in ``func`` they carry the last
-register of a chain and no function.
+The scan outputs carry no function in ``func``. In ``shift``, where the
+tester strobes them, every chain must end on a register without a reset,
+so that neither a register nor a reset pin reaches a scan output through
+a clear pin.
 
 The path from each pin to its first stage is bounded to one period of that
 stage's clock, with the synchronizer as the written reason. In scan mode
@@ -498,6 +500,73 @@ count. The measured frame interval at W = 16 leaves 112 of the 7,600
 cycles, and each pipeline stage that layout may add to the fill or the
 drain costs 12 cycles a frame, so nine such stages fit without touching
 the window length or the outline.
+
+Cell counts
+~~~~~~~~~~~
+
+Three counts are used for the same netlist. The synthesized count is every
+standard cell that synthesis writes, without the macros, and is the figure
+that the sign-off size check holds to the specification. The logic count
+leaves out the buffers and tie cells of synthesis, which the layout removes
+or replaces. The layout count is every standard cell of the final database
+without fill. The table gives what each step of the layout adds or removes
+(``make cell-counts``, which classes the cells of every stage database by
+name and master, on the release layout of runs/013).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - class
+     - cells
+   * - synthesis
+     - flip-flops 7,530, clock gates 66, buffers 1,273, tie cells 10, inverters 5,088, other logic 21,289
+     - 35,256
+   * -
+     - logic count (without the buffers and tie cells)
+     - 33,973
+   * - floorplan
+     - scan: every flip-flop swapped in place for a scan flip-flop
+     - 0
+   * - floorplan to placement
+     - tie cells split to their loads and merged again
+     - +2,387
+   * -
+     - synthesis buffers and inverters removed
+     - -1,611
+   * -
+     - port buffers, of which 16 on the scan ports
+     - +167
+   * -
+     - timing repair buffers
+     - +4,903
+   * -
+     - slew, capacitance and fanout repair buffers
+     - +888
+   * - clock trees
+     - tree buffers 1,262, SRAM branch buffers 8, ctl_clk delay chain 14
+     - +1,284
+   * - repair after the trees
+     - hold buffers +200, timing repair buffers -80, restructured gates +303, other repair buffers -232, logic and inverters -409, one port buffer -1
+     - -219
+   * - repair at global route
+     - hold buffers +170, slew and capacitance buffers +225
+     - +395
+   * - ECO on the routed block
+     - nothing violated
+     - 0
+   * - layout count
+     - standard cells without fill (plus the eight SRAM macros)
+     - 43,450
+   * - fill
+     - fill cells (no decap, tap or antenna cells)
+     - +95,386
+   * - final
+     - standard cells with fill
+     - 138,836
+
+The figure of 43,407 placed cells in runs/005 is the layout count of an
+earlier layout (RTL before DR-11), whose databases were not kept.
 
 The RTL is frozen at commit 9bf1ed0, and with it the outline: a die of
 2,041.44 x 1,364.58 um (2,785,708 um2). A later RTL change needs a reason

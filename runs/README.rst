@@ -126,3 +126,12 @@ otherwise; an empty cell was not measured in that run.
      - 0
      - 0
      - 814,965
+   * - `013 <013_release_signoff.rst>`_
+     - 3014c60
+     - whole sign-off, release bars, PASS
+     - +1.193
+     - 0
+     - +0.026
+     - 0
+     - 0 (main rules; extra rules in an ordinary run)
+     - 814,965
