@@ -22,6 +22,10 @@ help:
 	@echo "make signoff          every stage to GDS, the ECO, the views, the whole sign-off run and own checks"
 	@echo "                      (RELEASE=--release for the release bars, RECORD=--record to renew runs/signoff.csv)"
 	@echo "make views            hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views; make signoff adds the slice report"
+	@echo "make views-check      the views read back against the final DEF and the sign-off run in build/signoff/full"
+	@echo "make clock-tree-report  clock latency, skew and the ctl_clk delay chain at the slow and fast corners"
+	@echo "make cell-counts      cells of every stage database by class"
+	@echo "make reset-paths      reset paths through clear pins on the placed netlist (reset-paths-routed: final)"
 
 # Reference model and its cases
 model-test:
