@@ -135,3 +135,12 @@ otherwise; an empty cell was not measured in that run.
      - 0
      - 0 (main rules; extra rules in an ordinary run)
      - 814,965
+   * - `014 <014_release_confirmation.rst>`_
+     - f7d9459 (v1.0)
+     - whole sign-off, release bars, PASS
+     - +1.193
+     - 0
+     - +0.026
+     - 0
+     - 0 (main rules)
+     - 814,965
