@@ -196,6 +196,137 @@ macros. The specification (Size and outline, Cell counts) gives the table
 by step. The 43,407 cells of runs/005 counted an earlier layout whose
 databases are gone.
 
+Views read back
+---------------
+
+``make views-check`` ran after the sign-off run on the release views
+(``build/signoff/logs/views-check.log``). The abstract matched the final
+DEF (177 pins, 215 pin shapes, size, OVERLAP outline, keep-out free) and
+the netlist matched it (43,458 instances, 43,940 nets, 160,994
+connections; 95,386 fill cells of the DEF left out by rule).
+
+The first read-back, on the views of runs/012's scripts, stopped at the
+typical and fast corners: the hand-off SDC named the slow library in its
+106 ``set_driving_cell`` lines (``Error 115 ... library
+'sg13g2_stdcell_slow_1p08V_125C' not found``). The view script now writes
+them without a library and fails if one is left (commit 3014c60). With
+that, each mode's hand-off SDC, read on the hand-off netlist and SPEF at
+each corner, matched every object, left no endpoint unconstrained (15,963 setup
+and 15,957 hold endpoints in func, as in sign-off) and gave these worst
+slacks, against sign-off's record tolerance of 0.174 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, hand-off / sign-off (ns)
+     - hold, hand-off / sign-off (ns)
+   * - func, slow
+     - 1.1868 / 1.1926
+     - 0.1454 / 0.1611
+   * - func, typical
+     - 2.9702 / 2.9519
+     - 0.0783 / 0.0915
+   * - func, fast
+     - 3.5752 / 3.5413
+     - 0.0168 / 0.0261
+   * - shift, slow
+     - 25.9518 / 25.8815
+     - 0.1454 / 0.1611
+   * - shift, typical
+     - 26.6808 / 26.6237
+     - 0.0783 / 0.0914
+   * - shift, fast
+     - 27.0917 / 27.0393
+     - 0.0168 / 0.0261
+
+Each corner's Liberty view, read as a black box in a stand-in top that
+drives and loads the ports as the hand-off SDC does, was compared port by
+port with the flat timing of the same corner. The flat figure is
+sign-off's own (its ``sta.tsv`` per endpoint) wherever sign-off reports
+that port; it does not report clock-to-output or most AXI input setup
+paths, and for those the check's own flat session on the hand-off
+netlist, SPEF and SDC stands in (it lies at most 0.070 ns from sign-off
+where both have a figure). The table gives the largest difference of any
+port of the group, view less flat, in ns; the bound is 2% of the port
+clock's period (0.174 ns for core_clk, 0.348 ns for ctl_clk).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, quantity
+     - slow
+     - typical
+     - fast
+   * - ``sym_*`` in, setup / hold
+     - +0.016 / -0.020
+     - +0.016 / -0.012
+     - +0.032 / -0.013
+   * - ``sym_ready`` out, setup / hold
+     - +0.007 / -0.007
+     - +0.011 / -0.011
+     - +0.006 / -0.006
+   * - ``sym_ready``, clock to output max / min
+     - +0.002 / +0.001
+     - +0.001 / +0.000
+     - +0.001 / +0.000
+   * - ``dec_ready`` in, setup / hold
+     - -0.010 / +0.005
+     - -0.004 / +0.008
+     - +0.004 / +0.007
+   * - ``dec_*`` out, setup / hold
+     - -0.019 / +0.016
+     - -0.007 / +0.006
+     - -0.006 / +0.005
+   * - ``dec_*``, clock to output max / min
+     - +0.002 / +0.001
+     - +0.002 / +0.001
+     - +0.001 / +0.000
+   * - ``s_axi_*`` in, setup / hold
+     - -0.025 / -0.040
+     - -0.010 / -0.025
+     - -0.003 / -0.016
+   * - ``s_axi_*`` out, setup / hold
+     - +0.008 / -0.008
+     - +0.005 / -0.005
+     - +0.004 / -0.004
+   * - ``s_axi_*``, clock to output max / min
+     - +0.001 / -0.002
+     - +0.001 / -0.001
+     - +0.001 / -0.000
+   * - ``irq``, setup / hold
+     - -0.004 / +0.002
+     - -0.002 / +0.001
+     - -0.000 / -0.001
+   * - ``irq``, clock to output max / min
+     - +0.000 / -0.002
+     - +0.000 / -0.000
+     - +0.001 / -0.000
+   * - ``scan_in``, setup / hold
+     - +0.029 / +0.032
+     - +0.025 / +0.031
+     - +0.026 / +0.028
+   * - ``scan_out``, setup / hold
+     - +0.070 / -0.056
+     - +0.056 / -0.051
+     - +0.052 / -0.051
+   * - ``scan_out``, clock to output max / min
+     - +0.003 / +0.001
+     - +0.001 / +0.001
+     - +0.001 / +0.001
+   * - reset pins, setup (not judged)
+     - +1.743
+     - +1.093
+     - +0.736
+
+No judged difference is over 2% of the period. The reset pins differ by
+about their clock latency: the SDC bounds them with ``set_max_delay
+-ignore_clock_latency``, while a Liberty setup arc starts at the clock pin
+and carries the latency. This follows from what a Liberty arc can hold,
+not from the view scripts, and the integration notes tell the chip that
+the pins need no setup arc. ``scan_en``, ``scan_mode`` and the four
+unread address bits have no path and are not compared.
+
 Review findings
 ---------------
 
@@ -257,7 +388,7 @@ Not checked
 -----------
 
 The Liberty check compares func only, at buf_4 input slew and the SDC's
-loads, and leaves out ``scan_en``, ``scan_mode`` and the four unread
-address bits. The OVERLAP shapes were read only by OpenROAD. The clock-tree
+loads; the minimum period, pulse width and clock-tree arcs of the views
+are not compared. The OVERLAP shapes were read only by OpenROAD. The clock-tree
 figures use the latest arrivals; earliest arrivals and shift mode were not
 measured.
