@@ -1,5 +1,5 @@
 Release-bar sign-off of commit 3014c60
-=====================================
+======================================
 
 Run: ``make signoff RELEASE=--release`` in a fresh clone of commit
 3014c60, with the locked limits beside it, 08:58 to 09:32 (34 minutes,
