@@ -46,7 +46,7 @@ does (see Reading the views back).
      - the final netlist with the stitched scan chains
    * - SPEF
      - ``madrone_tcd_slow.spef``, ``madrone_tcd_typ.spef``, ``madrone_tcd_fast.spef``
-     - parasitics extracted from the final layout, capacitance scaled for each corner
+     - parasitics extracted from the final layout with the kit's extraction rules and the via resistances of its technology LEF, capacitance scaled by 1.12 (slow) and 0.88 (fast), as sign-off extracts them
    * - SDC
      - ``madrone_tcd_func.sdc``, ``madrone_tcd_shift.sdc``
      - the block's constraints in each mode, with the port budgets below
@@ -85,7 +85,7 @@ Each part was seen to fail on a damaged copy of its view (runs/013).
      - the final DEF, fill cells left out
      - 43,458 instances, 43,940 nets and 160,994 connections equal
    * - SDC and SPEF
-     - each mode's SDC on the hand-off netlist and SPEF at each corner, against sign-off's worst slack
+     - each mode's SDC on the hand-off netlist and SPEF at each corner, against sign-off's worst slack and its worst slack of each check (setup, hold, recovery, removal, output setup and hold) for every pair of launch and capture clocks
      - every object matched, no unconstrained endpoint, worst slack within 0.070 ns of sign-off's (tolerance 0.174 ns)
    * - Liberty
      - each corner's view as a black box in a stand-in top that drives and loads the ports as the SDC does, port by port against the flat timing

@@ -138,3 +138,7 @@ export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 # The kit's extraction rules are nominal. Its other rule sets spread capacitance by 12 % either way,
 # which the slow and fast parasitics take on.
 export VIEW_CAPACITANCE_SCALE = slow 1.12 typ 1.0 fast 0.88
+
+# Via resistance in ohms for the parasitics, the RESISTANCE of each cut layer in the kit's
+# technology LEF (libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef)
+export VIEW_CUT_RESISTANCE = Cont 22.0 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4.0 TopVia2 2.2

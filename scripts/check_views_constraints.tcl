@@ -192,22 +192,49 @@ if { ![file readable $facts_file] } {
 }
 set stream [open $facts_file r]
 set timed {max {} min {}}
+set signoff_ends {}
 foreach line [split [read $stream] \n] {
   if { ![string match "slack\t*" $line] } continue
   set fields [split $line \t]
   if { [llength $fields] != 7 } {
     stop "cannot read '$line' in $facts_file"
   }
-  dict set timed [lindex $fields 1] [lindex $fields 5] 1
+  lassign $fields -> delay role -> value endpoint startpoint
+  if { ![string is double -strict $value] } {
+    stop "cannot read the slack in '$line' of $facts_file"
+  }
+  dict set timed $delay $endpoint 1
+  lappend signoff_ends [list $delay [string map {" " _} $role] $value $endpoint $startpoint]
 }
 close $stream
+
+proc clock_name {clock} {
+  if { $clock eq "" || $clock eq "NULL" } {
+    return unclocked
+  }
+  return [get_name $clock]
+}
+
+# Keep the worst path into each endpoint, with its check and its two clocks
+set ends {}
+set launch_clock {}
 foreach delay {max min} {
   if { [dict size [dict get $timed $delay]] == 0 } {
     stop "$facts_file has no $delay slack lines"
   }
   set here {}
   foreach path [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1] {
-    dict set here [get_full_name [get_property $path endpoint]] 1
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set startpoint [get_full_name [get_property $path startpoint]]
+    set launch [clock_name [get_property $path startpoint_clock]]
+    set slack [get_property $path slack]
+    if { ![string is double -strict $slack] } {
+      stop "cannot read the $delay slack at $endpoint"
+    }
+    dict set here $endpoint 1
+    lappend ends [list $delay [string map {" " _} [$path check_role]] $launch \
+      [clock_name [get_property $path endpoint_clock]] $slack $endpoint $startpoint]
+    dict set launch_clock $startpoint $launch
   }
   set missing {}
   foreach endpoint [dict keys [dict get $timed $delay]] {
@@ -244,6 +271,124 @@ foreach side {setup hold} {
     miss "worst $side slack [format %.4f $worst($side)] ns lies [format %.4f $difference] ns from sign-off's"
   }
 }
+
+# Class each endpoint's worst path by its check and its launch and capture clocks, here and in
+# sign-off. Sign-off lists the worst path into each endpoint with its startpoint, so its paths are
+# classed with the clocks that this session finds at the same startpoint and endpoint.
+set capture_clock {}
+set groups {}
+proc add_path {side check launch capture slack endpoint} {
+  global groups
+  set key [list $check $launch $capture]
+  if { ![dict exists $groups $key $side] || [lindex [dict get $groups $key $side] 0] > $slack } {
+    dict set groups $key $side [list $slack $endpoint]
+  }
+}
+foreach end $ends {
+  lassign $end delay check launch capture slack endpoint
+  dict set capture_clock $delay $endpoint $capture
+  add_path hand-off $check $launch $capture $slack $endpoint
+}
+set queried 0
+foreach end $signoff_ends {
+  lassign $end delay check slack endpoint startpoint
+  if { ![dict exists $capture_clock $delay $endpoint] } continue
+  if { ![dict exists $launch_clock $startpoint] } {
+    set object [get_pins -quiet $startpoint]
+    if { $object eq "" } {
+      set object [get_ports -quiet $startpoint]
+    }
+    if { $object eq "" } {
+      stop "sign-off's startpoint $startpoint is not in the netlist"
+    }
+    set paths [find_timing_paths -from $object -path_delay $delay -group_path_count 1]
+    if { [llength $paths] == 0 } {
+      stop "no $delay path from sign-off's startpoint $startpoint"
+    }
+    dict set launch_clock $startpoint [clock_name [get_property [lindex $paths 0] startpoint_clock]]
+    incr queried
+  }
+  add_path sign-off $check [dict get $launch_clock $startpoint] [dict get $capture_clock $delay $endpoint] $slack $endpoint
+}
+note "views constraints: [llength $ends] endpoint paths here and [llength $signoff_ends] in sign-off, in [dict size $groups] groups ($queried of sign-off's startpoints looked up alone)"
+
+# Check that the groups hold the worst slack of each check that sign-off reports
+if { ![dict exists $signoff checks slack items] } {
+  stop "$signoff_report has no items of the slack check"
+}
+set reported {}
+foreach item [dict get $signoff checks slack items] {
+  dict set reported [dict get $item name] [dict get $item text]
+}
+set checks [lsort -unique [lmap key [dict keys $groups] { lindex $key 0 }]]
+foreach check $checks {
+  set name $check/$mode/$signoff_corner
+  if { ![dict exists $reported $name] } {
+    stop "$signoff_report has no slack item $name"
+  }
+  if { ![regexp {^(-?[0-9.]+(?:[eE][-+]?[0-9]+)?) ns} [dict get $reported $name] -> value] } {
+    stop "cannot read the slack item $name: [dict get $reported $name]"
+  }
+  set lowest Inf
+  dict for {key sides} $groups {
+    if { [lindex $key 0] eq $check && [dict exists $sides sign-off] } {
+      set lowest [expr {min($lowest, [lindex [dict get $sides sign-off] 0])}]
+    }
+  }
+  if { abs($lowest - $value) > max(0.0005, 1e-4 * abs($value)) } {
+    stop "the worst $check slack in $facts_file, $lowest ns, is not the $value ns of $name in $signoff_report"
+  }
+}
+note "views constraints: each check's worst group in sign-off equals its item in $signoff_report ([join $checks {, }])"
+
+# Compare each group with the sign-off run
+proc by_group {left right} {
+  set order {setup hold recovery removal output_setup output_hold}
+  set difference [expr {[lsearch $order [lindex $left 0]] - [lsearch $order [lindex $right 0]]}]
+  if { $difference != 0 } {
+    return $difference
+  }
+  return [string compare [lrange $left 1 2] [lrange $right 1 2]]
+}
+
+proc shown {sides side} {
+  if { ![dict exists $sides $side] } {
+    return -
+  }
+  return [format %.4f [lindex [dict get $sides $side] 0]]
+}
+
+note ""
+note "Slack per group, $mode mode, $corner corner (ns): each check from one clock to another; bound is the record tolerance"
+note [format "  %-12s %-9s %-9s %10s %10s %10s %7s  %-6s %s" check launch capture "hand-off" "sign-off" difference bound result endpoint]
+set table [open $work/groups_${mode}_$corner.tsv w]
+puts $table [join {check launch capture hand-off sign-off difference bound result} \t]
+foreach key [lsort -command by_group [dict keys $groups]] {
+  lassign $key check launch capture
+  set sides [dict get $groups $key]
+  set difference -
+  set result FAIL
+  if { [dict exists $sides hand-off] && [dict exists $sides sign-off] } {
+    set difference [format %.4f [expr {[lindex [dict get $sides hand-off] 0] - [lindex [dict get $sides sign-off] 0]}]]
+    if { $difference == 0 } {
+      set difference 0.0000
+    }
+    if { abs($difference) <= $tolerance } {
+      set result pass
+    }
+  }
+  set endpoint [lindex [dict get $sides [expr {[dict exists $sides sign-off] ? "sign-off" : "hand-off"}]] 1]
+  note [format "  %-12s %-9s %-9s %10s %10s %10s %7.4f  %-6s %s" $check $launch $capture [shown $sides hand-off] \
+    [shown $sides sign-off] $difference $tolerance $result $endpoint]
+  puts $table [join [list $check $launch $capture [shown $sides hand-off] [shown $sides sign-off] $difference \
+    [format %.4f $tolerance] $result] \t]
+  if { $difference eq "-" } {
+    miss "$check from $launch to $capture: paths only in [expr {[dict exists $sides sign-off] ? "sign-off" : "the hand-off session"}], at $endpoint"
+  } elseif { $result ne "pass" } {
+    miss "$check from $launch to $capture: the hand-off slack lies $difference ns from sign-off's"
+  }
+}
+close $table
 
 # Write each port's figures for check_views_timing.tcl
 proc launch_edge {path time} {
@@ -329,6 +474,6 @@ if { [llength $failures] > 0 } {
   close $report
   exit 1
 }
-note "views constraints: PASS, $mode at $corner: every object matched, every endpoint constrained, worst slack within [format %.4f $tolerance] ns of sign-off"
+note "views constraints: PASS, $mode at $corner: every object matched, every endpoint constrained, worst slack and every group's within [format %.4f $tolerance] ns of sign-off"
 close $report
 exit 0
