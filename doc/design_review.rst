@@ -8,7 +8,10 @@ fix that ``specification.rst`` now carries, and the test or run that
 covers it. The status column says whether that test or run exists and has
 passed, and names the run. DR-11 to DR-15 come from a second review of the
 plan, whose cases were run on the signed-off design of commit 9cdf8ec
-before anything was changed.
+before anything was changed. DR-16 to DR-21 come from a review of the
+release 1.1 change plan before its RTL was written, whose cases were worked
+in a cycle model of the plan, and DR-22 from the review of the release 1.0
+views.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +113,45 @@ before anything was changed.
      - W stays at 16, the planned cell count is corrected in the specification, and W is raised only for a shown decoding need. The 112 cycles left at W = 16 hold nine added stages.
      - ``FIGURE frame_cycles`` of ``test=workload``
      - already handled: W = 16 and 7,488 cycles (runs/011)
+   * - DR-16
+     - Release 1.1 plan: the new ``sym_error`` register took its clock from any core_clk leaf with room. A leaf behind an engine's clock gate stops while the block only loads, so a one-symbol frame raised ``ERROR_COUNT`` but not ``sym_error``, and a W1C of it never took effect.
+     - high
+     - The ECO takes a new register's clock only from a leaf that drives an unchanged scan flip-flop whose clock net in the patched netlist is the new register's own, so no clock gate lies between.
+     - sign-off ``equiv`` and ``clocks`` on the release 1.1 layout, ``test=error_irq`` on RTL and netlists (sign-off ``gatesim``)
+     - see runs/015
+   * - DR-17
+     - Release 1.1 plan: leaves were chosen by their sink count before any new register was attached, so three ctl_clk registers could join one leaf of seven and give it ten sinks against the fanout limit of 8.
+     - medium
+     - Leaves are chosen one register at a time, nearest first, and counted again after each.
+     - sign-off ``electrical`` (fanout) on the release 1.1 layout, and the leaf lines of the ECO report
+     - see runs/015
+   * - DR-18
+     - Release 1.1 plan: splicing beside the nearest chain flip-flop could end the ctl_clk chain on ``error_irq_enable``, whose clear pin the ctl reset drives, split a reset synchronizer, or give one core chain 1,058 flip-flops against 1,056.
+     - medium
+     - A new register goes between two flip-flops of its clock's shortest chain, never after a chain's last one and never next to a synchronizer stage.
+     - the scan shift simulation and the reset-path check on the release 1.1 netlist, and sign-off ``crossings``
+     - see runs/015
+   * - DR-19
+     - Release 1.1 plan: repair corners and modes were not stated, and repair could resize a 1.0 cell that gains a load (the drivers of ``frame_done`` and ``load_error``), which the frozen placement check fails.
+     - low
+     - The ECO repairs at the slow and fast corners with the flow's constraints, which leave ``scan_en`` free so that shift paths are timed too, and every 1.0 cell is held unchanged.
+     - sign-off ``slack`` in both modes and ``frozen`` on the release 1.1 layout
+     - see runs/015
+   * - DR-20
+     - Release 1.1 plan: the starting database holds 95,386 fill cells, so new cells would find no free site.
+     - low
+     - The ECO removes the fill first and places it again after routing.
+     - the ECO stage, which fails if fill is left after its removal, and sign-off ``placement``
+     - see runs/015
+   * - DR-21
+     - Release 1.1 plan: a core reset cut a frame at symbol 500 and the source went on with symbols 501 to 1023, whose ``sym_last`` then fell on position 522, so ``sym_error`` was set after the reset. The plan also read the clear selects from an unnamed write data.
+     - low
+     - ``interface.rst`` says that the rest of a cut frame counts as a framing error, and the core reset test starts a fresh frame. The selects are taken from the write data register that the 1.0 clear uses.
+     - ``test=core_reset`` and the release 1.1 error runs of the testbench
+     - see runs/015
+   * - DR-22
+     - Release 1.0 views: the hand-off SPEF read the clock trees about 5% earlier than sign-off's extraction, so the fast core_clk to ctl_clk hold read +0.032 ns at the chip against +0.085 ns in sign-off.
+     - medium
+     - The hand-off extraction gives every via the technology LEF's resistance (the flow's database holds a tenth of it), and the views read-back compares every clock pair's setup and hold with sign-off's.
+     - ``make views-check`` after each sign-off run
+     - see runs/015

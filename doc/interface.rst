@@ -213,12 +213,12 @@ lowest address bits are ignored.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``enable``: accept frames; bit 1 ``irq_enable``
+     - bit 0 ``enable``: accept frames; bit 1 ``irq_enable``; bit 2 ``error_irq_enable`` (release 1.1)
    * - 0x08
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``frame_done`` (W1C, core-held), bit 1 ``busy``, bit 2 ``loading``, bit 3 ``decoding``, bit 4 ``sending``
+     - bit 0 ``frame_done`` (W1C, core-held), bit 1 ``busy``, bit 2 ``loading``, bit 3 ``decoding``, bit 4 ``sending``, bit 5 ``sym_error`` (W1C, core-held, release 1.1)
    * - 0x0C
      - ``FRAME_COUNT``
      - RO
@@ -242,17 +242,25 @@ access gets ``OKAY``.
 
 ``busy`` is set while the core loads, decodes or sends a frame, and is the
 OR of ``loading``, ``decoding`` and ``sending``. ``loading`` is set from the first accepted symbol of a frame until its decoding starts, so it includes a loaded frame that waits for the previous frame's output, and it clears when an early ``sym_last`` drops the frame. ``frame_done`` is set when
-the last beat of a frame is accepted, and ``irq`` is high while both
-``frame_done`` and ``irq_enable`` are set.
+the last beat of a frame is accepted. ``sym_error`` is set on every framing
+error that ``ERROR_COUNT`` counts, also while the count is saturated. ``irq``
+is high while ``frame_done`` and ``irq_enable`` are both set, or while
+``sym_error`` and ``error_irq_enable`` are both set. Release 1.0 has neither
+``sym_error`` nor ``error_irq_enable``. Its ``STATUS`` bit 5 and ``CTRL``
+bit 2 read zero, and its ``irq`` follows ``frame_done`` alone.
 
-``frame_done`` is held in the core domain. Writing 1 to it clears it
-through a level handshake with the core, and the write response comes only
-after the core has cleared it. A read accepted after that response returns
-``frame_done = 0`` unless another frame has ended since.
+``frame_done`` and ``sym_error`` are held in the core domain. A write to
+``STATUS`` with byte 0 enabled and bit 0 or bit 5 set starts a level
+handshake with the core. The core clears ``frame_done`` if bit 0 was written
+as 1 and ``sym_error`` if bit 5 was, and leaves a flag whose bit was 0 as it
+is. The write response comes only after the core has cleared the flags. A
+read accepted after that response returns a cleared flag as 0 unless its
+event has happened again since.
 
-The core clears ``frame_done`` once for each write, at the first core_clk
-edge at which it sees the request, and a frame that ends at that edge wins,
-so no frame end is lost to a clear. Counted from the ctl_clk edge at which
+The core clears the flags once for each write, at the first core_clk edge
+at which it sees the request. A frame that ends at that edge keeps
+``frame_done`` set, and a framing error at that edge keeps ``sym_error``
+set, so no event is lost to a clear. Counted from the ctl_clk edge at which
 the later of the write's address and data is accepted (edge 0, with no
 earlier write in progress):
 
@@ -262,19 +270,28 @@ earlier write in progress):
    * - core_clk edge
      - event
    * - 5
-     - the core clears ``frame_done`` and raises its acknowledge
+     - the core clears the selected flags and raises its acknowledge
    * - 6
      - ``s_axi_bvalid`` rises
    * - k + 1
      - ``frame_done`` is set for a last beat accepted at edge k
+   * - k + 2
+     - ``ERROR_COUNT`` counts and ``sym_error`` is set for a faulty symbol accepted at edge k
 
 A frame whose last decision beat is accepted at core_clk edge 4 or later
 therefore leaves ``frame_done`` set (and ``irq`` high if enabled), and one
 whose last beat is accepted at edge 3 or earlier is cleared by the write.
-The clear does not wait for ``s_axi_bready``. A response held by a low
-``s_axi_bready`` leaves these edges unchanged, and a read of ``STATUS``
-accepted while it is held returns ``frame_done = 0`` unless a frame has
-ended at edge 4 or later.
+Likewise a faulty symbol accepted at edge 3 or later leaves ``sym_error``
+set, and one accepted at edge 2 or earlier is cleared. The clear does not
+wait for ``s_axi_bready``. A response held by a low ``s_axi_bready`` leaves
+these edges unchanged, and a read of ``STATUS`` accepted while it is held
+returns a cleared flag as 0 unless its event has happened at or after those
+edges.
+
+``irq`` is a register on ctl_clk. It follows a flag at the first ctl_clk
+edge after the flag changes, so for a faulty symbol accepted at core_clk
+edge k (edge 0 on a ctl_clk edge) it rises at edge k + 4 for even k and at
+edge k + 3 for odd k when ``error_irq_enable`` is set.
 
 Concurrent requests
 -------------------
@@ -290,8 +307,9 @@ Concurrent requests
   three readies are high.
 * ``CTRL`` written while the core decodes: ``enable`` acts at the next frame
   boundary, ``irq_enable`` at once. ``SCRATCH`` can be written at any time.
-* W1C of ``frame_done`` while a clear is still in progress: the write
-  waits for the handshake like the first.
+* W1C of ``frame_done`` or ``sym_error`` while a clear is still in
+  progress: the write waits for the handshake like the first. Two clearing
+  writes in a row each clear only the flags that they select.
 
 Resets
 ------
@@ -312,9 +330,9 @@ rising edges of its own clock, because a shorter pulse may be missed.
    * - event
      - outcome
    * - ``core_rst_n`` low alone
-     - the frame in progress is dropped; ``sym_ready``, ``dec_valid`` and ``dec_last`` are low from the third core_clk edge after the pin falls until the third core_clk edge after it rises, the first at which they leave their reset values; a symbol or decision beat transferred at the third edge after the pin falls belongs to the dropped frame; ``STATUS`` reads ``busy = 0``, ``frame_done = 0``; ``FRAME_COUNT`` and ``ERROR_COUNT`` read zero. The control domain and its registers are unaffected. A W1C of ``frame_done`` in progress, or accepted during the reset, gets its write response after the core's release.
+     - the frame in progress is dropped; ``sym_ready``, ``dec_valid`` and ``dec_last`` are low from the third core_clk edge after the pin falls until the third core_clk edge after it rises, the first at which they leave their reset values; a symbol or decision beat transferred at the third edge after the pin falls belongs to the dropped frame; ``STATUS`` reads ``busy = 0``, ``frame_done = 0``, ``sym_error = 0``; ``FRAME_COUNT`` and ``ERROR_COUNT`` read zero. The reset never sets ``sym_error``. If the source goes on with the rest of the dropped frame after the release, those symbols are a new frame whose ``sym_last`` is misplaced, which counts as a framing error and sets ``sym_error``. The control domain and its registers are unaffected. A W1C of ``frame_done`` or ``sym_error`` in progress, or accepted during the reset, gets its write response after the core's release.
    * - ``ctl_rst_n`` low alone
-     - every AXI ready and valid and ``irq`` is low from the third ctl_clk edge after the pin falls until the third ctl_clk edge after it rises; ``CTRL`` and ``SCRATCH`` return to zero, so the core finishes the frame in progress (load, decode and output) and then accepts no new frame; ``frame_done``, ``FRAME_COUNT``, ``ERROR_COUNT`` and the ``busy`` bits are held by the core and survive; ``irq`` stays low after release because ``irq_enable`` is clear. An AXI transaction in flight when the reset is asserted is dropped without a response.
+     - every AXI ready and valid and ``irq`` is low from the third ctl_clk edge after the pin falls until the third ctl_clk edge after it rises; ``CTRL`` and ``SCRATCH`` return to zero, so the core finishes the frame in progress (load, decode and output) and then accepts no new frame; ``frame_done``, ``sym_error``, ``FRAME_COUNT``, ``ERROR_COUNT`` and the ``busy`` bits are held by the core and survive, and a framing error during the reset sets ``sym_error`` as usual; ``irq`` stays low after release because ``irq_enable`` and ``error_irq_enable`` are clear. An AXI transaction in flight when the reset is asserted is dropped without a response. A W1C in flight is then dropped too, and the core has cleared its flags only if the request reached it before the reset (core_clk edge 5 of the table above).
    * - first cycle after release
      - a symbol, a decision beat or an AXI request offered in the first cycle after a release waits for its ready, which rises at the next edge, and is then handled as in any other cycle.
 
