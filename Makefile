@@ -4,6 +4,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 -include tb/scan/scan.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/madrone_tcd.toml
@@ -143,7 +144,8 @@ signoff-run:
 
 # Rebuild everything from a clean checkout and sign it off, with the project's own checks
 SIGNOFF_STEPS := model-test signoff-layout signoff-run views-check clock-tree-report cell-counts scan-shift-routed \
-  reset-paths-routed xcheck equiv
+  reset-paths-routed xcheck equiv \
+  eco-layout eco-signoff-run eco-views-check eco-clock-tree-report eco-scan-shift eco-reset-paths eco-xcheck eco-equiv
 signoff:
 	LOG_DIR=build/signoff/logs scripts/run_steps.sh $(SIGNOFF_STEPS)
 

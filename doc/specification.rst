@@ -352,9 +352,9 @@ These registers take the reset through D:
    * - domain
      - registers
    * - ``ctl_clk``
-     - every AXI ready, valid and response register, ``s_axi_rdata``, ``irq``, ``enable``, ``clear_request``
+     - every AXI ready, valid and response register, ``s_axi_rdata``, ``irq``, ``enable``, ``clear_request``, and in release 1.1 ``clear_frame_done`` and ``clear_sym_error``
    * - ``core_clk``
-     - ``sym_ready`` with the load position and frame flag behind ``busy``, ``dec_valid``, ``dec_data``, ``dec_last``, ``sending``, ``decoding``, ``frame_done``, ``clear_ack``, ``FRAME_COUNT``, ``ERROR_COUNT``
+     - ``sym_ready`` with the load position and frame flag behind ``busy``, ``dec_valid``, ``dec_data``, ``dec_last``, ``sending``, ``decoding``, ``frame_done``, ``clear_ack``, ``FRAME_COUNT``, ``ERROR_COUNT``, and in release 1.1 ``sym_error``
 
 The scan outputs carry no function in ``func``. In ``shift``, where the
 tester strobes them, every chain must end on a register without a reset,
@@ -895,3 +895,118 @@ scripts find cells, macros and pins by query on their names.
      - filler cells and metal fill
    * - ECO
      - a script on the routed database, with any RTL or test change as a patch in ``eco/``
+
+Release 1.1
+-----------
+
+Release 1.1 adds an interrupt for framing errors, so that firmware no
+longer has to poll ``ERROR_COUNT`` to learn of a misplaced or missing
+``sym_last``. It is built as a functional ECO on the routed database of
+release 1.0. The chip has placed the 1.0 abstract, so the ports, pin
+shapes, pin order, outline, keep-out and supply pins stay exactly as they
+are, and every 1.0 cell that the change does not touch keeps its place.
+``interface.rst`` gives the behaviour at the ports and registers.
+
+Design
+~~~~~~
+
+``sym_error`` is held in the core domain beside ``ERROR_COUNT``. It is set
+by the same ``load_error`` pulse that the count takes, so it counts exactly
+what the count counts, also once the count has saturated, and like the
+other core-held status it survives a ctl reset. The W1C handshake of
+``frame_done`` is shared. Two ctl registers capture which flags the
+request clears from the write data register, at the edge at which the
+clear is accepted, and hold them until the next clearing write, so they
+are stable while the request is up. The core clears a selected flag at the
+first edge of the request, and the flag's own event wins at that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - domain
+     - reset
+     - purpose
+   * - ``u_control.sym_error``
+     - ``core_clk``
+     - through D (it crosses to the ctl domain)
+     - ``STATUS`` bit 5
+   * - ``u_registers.clear_frame_done``, ``u_registers.clear_sym_error``
+     - ``ctl_clk``
+     - through D (they cross to the core)
+     - the flags that a clearing write selects
+   * - ``u_registers.error_irq_enable``
+     - ``ctl_clk``
+     - clear pin (it neither crosses nor drives a port)
+     - ``CTRL`` bit 2
+
+``irq`` stays a register. Its input becomes
+``(frame_done & irq_enable) | (sym_error & error_irq_enable)``.
+
+ECO
+~~~
+
+The frozen RTL and layout scripts stay as they are, so ``make`` still
+rebuilds the release 1.0 database unchanged. The release 1.1 change is a
+patch, ``eco/release_1_1.patch``, to the RTL, the testbench and
+``design.json``, which ``make`` applies to a copy in ``build/eco/src``.
+``eco/eco.mk`` holds the steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - work
+   * - patch
+     - copy of the frozen sources with the patch applied, and its own ``design.json`` (``scripts/eco_design.py``)
+   * - synthesis
+     - the patched RTL with the release 1.0 settings (``files.synth`` of the ECO configuration)
+   * - cone comparison
+     - ``scripts/eco_cones.py`` compares the function of every register input and output port of the two synthesized netlists, from registers, ports and macro pins. Equal structure is taken as equal. Otherwise the two functions are compared over 65,536 random patterns and, where they have 18 sources or fewer, over every pattern. New registers and registers whose inputs changed are carried into the routed database.
+   * - removal
+     - the routed cells of the changed registers' old cones that no unchanged register, port or macro still needs
+   * - insertion
+     - the new cones' cells, their inputs joined to the routed nets of the same registers, ports and instantiated cells, after any buffer or inverter pair, on the nearest copy with room for one more load
+   * - new registers
+     - scan flip-flops, each clocked from the nearest leaf of an unchanged scan flip-flop that shares its clock net in the patched netlist, counted again after each (DR-16, DR-17), and spliced into the shortest chain of its clock between two flip-flops that are neither a chain's last nor a synchronizer stage (DR-18)
+   * - placement
+     - each new cell at the centre of the cells it connects to, then legalized with every release 1.0 cell locked
+   * - repair
+     - design rules, setup and hold at the slow and fast corners, with every 1.0 cell and every net that the change left alone held (DR-19)
+   * - routing
+     - fill removed first (DR-20), incremental global route, wires removed from each net whose pins changed, detailed route, antenna repair, fill
+   * - views
+     - GDS, LEF, Liberty, netlist, SPEF and SDC of the ECO database in ``build/views_1_1``
+
+The ECO's cone, tie and repair cells are named ``eco_*`` and the new
+registers keep their RTL names. The ECO has its own sign-off
+configuration, ``signoff/madrone_tcd_eco.toml``, with the same locked
+limits. Its ``[frozen]`` table keeps the ports, pin shapes, pin order,
+outline, placement and clock tree of the release 1.0 database, with the
+four new registers (new clock-tree sinks) and the 28 removed cells named
+as exceptions.
+
+The size of the change is a goal of that configuration. The bounds come
+from the ECO plan (``build/eco/plan.rpt``) before the layout was changed:
+84 cone cells, four registers and three ties added and 28 cells removed,
+with room for 30 repair cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+   * - ``cells_added``
+     - at most 121
+   * - ``cells_removed``
+     - at most 28
+   * - ``cells_moved``
+     - 0
+   * - ``cells_resized``
+     - 0
+   * - ``nets_rerouted``
+     - at most 300
+
+The chains after the ECO are seven ``core_clk`` chains of 1,057
+flip-flops, ``sym_error`` having joined the one chain of 1,056, and a
+``ctl_clk`` chain of 135.
