@@ -150,7 +150,8 @@ signoff:
 	LOG_DIR=build/signoff/logs scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 # What CI runs on every landing
-CI_STEPS := model-test signoff-function synth equiv flow-ci equiv-flow scan-shift reset-paths early xcheck
+CI_STEPS := model-test signoff-function synth equiv flow-ci equiv-flow scan-shift reset-paths early xcheck \
+  eco-function eco-xcheck
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 

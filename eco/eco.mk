@@ -8,6 +8,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/madrone_tcd.v
 ECO_PLAN := $(ECO_DIR)/plan.tcl
 ECO_SIGNOFF_CONFIG := signoff/madrone_tcd_eco.toml
+ECO_SIGNOFF_OUT ?= build/signoff/eco
 RELEASE_VARIANT := release_1_1
 RELEASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/madrone_tcd/$(RELEASE_VARIANT)
 RELEASE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/$(RELEASE_VARIANT)
@@ -80,12 +81,12 @@ eco-function: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_eco_function
 
 eco-signoff-run: $(ECO_DESIGN)
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(RELEASE) --out build/signoff/eco
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(RECORD) $(RELEASE) --out $(ECO_SIGNOFF_OUT)
 
 # Own checks on the release 1.1 sources and layout
 eco-views-check:
 	$(MAKE) --no-print-directory views-check VIEWS_FROM=$(RELEASE_RESULTS) VIEWS_DIR=$(RELEASE_VIEWS) \
-	  ECO_DEF=$(RELEASE_RESULTS)/6_final.def VIEWS_CHECK_SIGNOFF=build/signoff/eco VIEWS_CHECK_WORK=build/views_check_1_1
+	  ECO_DEF=$(RELEASE_RESULTS)/6_final.def VIEWS_CHECK_SIGNOFF=$(ECO_SIGNOFF_OUT) VIEWS_CHECK_WORK=build/views_check_1_1
 
 eco-clock-tree-report:
 	$(MAKE) --no-print-directory clock-tree-report ECO_RESULTS=$(RELEASE_RESULTS) VIEWS_DIR=$(RELEASE_VIEWS) \
