@@ -413,3 +413,80 @@ the north and south edges.
    * - south
      - ``scan_*``, ``core_clk``, ``core_rst_n``
      - in the east column, east of the NII RAM
+
+Release 1.1
+-----------
+
+Release 1.1 adds the framing-error flag ``STATUS.sym_error`` and its
+interrupt enable ``CTRL.error_irq_enable`` (``interface.rst``, Registers).
+It was made as a functional ECO on the routed release 1.0 database, so a
+chip that has placed the 1.0 abstract keeps its placement. The 1.1 views
+are built by ``make eco-layout`` into ``build/views_1_1/`` and read back
+by ``make eco-views-check`` as the 1.0 views are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change from release 1.0
+   * - LEF
+     - none: the 1.1 abstract is the same file, and sign-off's ``frozen`` check holds the ports, pin shapes, pin order and outline
+   * - GDS, netlist, SPEF
+     - the ECO's cells and wires; 95 cells added, 28 removed, none of the 1.0 cells moved or resized, 204 nets routed again
+   * - SDC
+     - the same constraints; only the reference pins that the view picks for each clock's latency differ
+   * - Liberty
+     - the same arcs; the arcs listed below moved by more than 10 ps at the slow corner
+
+The Liberty arcs were compared with ``scripts/compare_liberty.py`` on the
+1.0 and 1.1 views, both built with the hand-off parasitics of this
+release. At the slow corner 95 of 271 arcs moved by 1 ps or more, at the
+typical corner 86 and at the fast corner 77. The larger moves follow the
+new logic on the write response and read data of the AXI port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - slow
+     - typical
+     - fast
+   * - ``s_axi_bvalid`` clock to output
+     - +0.236 ns
+     - +0.150 ns
+     - +0.064 ns
+   * - ``s_axi_rdata[6]`` clock to output
+     - +0.122 ns
+     - +0.050 ns
+     - under 0.010 ns
+   * - ``s_axi_bresp[1:0]`` clock to output
+     - +0.030 ns
+     - +0.018 ns
+     - under 0.010 ns
+   * - ``s_axi_bready`` hold and setup
+     - -0.021 and +0.014 ns
+     - -0.016 and +0.012 ns
+     - -0.012 ns and under 0.010 ns
+   * - ``ctl_clk`` minimum period
+     - +2.531 ns
+     - +1.363 ns
+     - +0.736 ns
+   * - other port arcs
+     - within 0.023 ns
+     - within 0.015 ns
+     - within 0.010 ns
+
+The minimum period of ``ctl_clk`` is the block's own longest ctl_clk path
+and no port arc. It grew because the ECO rebuilt the status read of
+``loading`` beside the register block from the load unit's position
+registers at the west edge. That path from ``core_clk`` to ``ctl_clk``
+keeps 2.46 ns of setup slack at the slow corner, and the block still runs
+at 57.5 MHz with room to spare. ``s_axi_bvalid`` drives more of the new
+logic than before, so it reaches its pin later, and its output budget
+keeps its margin (sign-off ``slack``, runs/015).
+
+The ``ctl_clk`` scan chain (``scan_in[7]`` to ``scan_out[7]``) has 135
+flip-flops in release 1.1, three more than in 1.0, and one chain on
+``core_clk`` has 1,057 in place of 1,056, so all seven core chains have
+1,057. The new flip-flops take their clock from existing leaves of the
+clock trees, so the clock pins' latency is unchanged.

@@ -14,3 +14,18 @@ madrone_tcd,synth_cells,35256
 madrone_tcd,throughput_mbps,31.4554
 madrone_tcd,timed_endpoints,31922
 madrone_tcd,wire_length_um,3.60518e+06
+madrone_tcd-eco,bench_frame_cycles,7488
+madrone_tcd-eco,cell_area_um2,815749
+madrone_tcd-eco,core_area_um2,2.71236e+06
+madrone_tcd-eco,die_area_um2,2.78571e+06
+madrone_tcd-eco,excepted_endpoints,928
+madrone_tcd-eco,exceptions,8
+madrone_tcd-eco,hold_slack_ns,0.026104
+madrone_tcd-eco,max_delays_ns,66.085
+madrone_tcd-eco,period_ns,8.695
+madrone_tcd-eco,power_mw,65.6287
+madrone_tcd-eco,setup_slack_ns,1.19294
+madrone_tcd-eco,synth_cells,35294
+madrone_tcd-eco,throughput_mbps,31.4554
+madrone_tcd-eco,timed_endpoints,31940
+madrone_tcd-eco,wire_length_um,3.61669e+06
