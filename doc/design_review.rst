@@ -118,40 +118,40 @@ views.
      - high
      - The ECO takes a new register's clock only from a leaf that drives an unchanged scan flip-flop whose clock net in the patched netlist is the new register's own, so no clock gate lies between.
      - sign-off ``equiv`` and ``clocks`` on the release 1.1 layout, ``test=error_irq`` on RTL and netlists (sign-off ``gatesim``)
-     - see runs/015
+     - passed: ``sym_error`` is clocked from ``clknet_leaf_46_core_clk``, a leaf of the ungated control registers; sign-off ``equiv``, ``clocks``, ``gatesim`` and the error runs of the bench passed (runs/015, runs/016)
    * - DR-17
      - Release 1.1 plan: leaves were chosen by their sink count before any new register was attached, so three ctl_clk registers could join one leaf of seven and give it ten sinks against the fanout limit of 8.
      - medium
      - Leaves are chosen one register at a time, nearest first, and counted again after each.
      - sign-off ``electrical`` (fanout) on the release 1.1 layout, and the leaf lines of the ECO report
-     - see runs/015
+     - passed: the four leaves hold 6, 8, 8 and 8 loads with the new registers, and sign-off ``electrical`` passed (runs/015)
    * - DR-18
      - Release 1.1 plan: splicing beside the nearest chain flip-flop could end the ctl_clk chain on ``error_irq_enable``, whose clear pin the ctl reset drives, split a reset synchronizer, or give one core chain 1,058 flip-flops against 1,056.
      - medium
      - A new register goes between two flip-flops of its clock's shortest chain, never after a chain's last one and never next to a synchronizer stage.
      - the scan shift simulation and the reset-path check on the release 1.1 netlist, and sign-off ``crossings``
-     - see runs/015
+     - passed: ``sym_error`` joined chain 3 (1,056 to 1,057) and the ctl registers joined chain 7 between data registers; the scan shift simulation, the reset-path check in shift and sign-off ``crossings`` passed (runs/015)
    * - DR-19
      - Release 1.1 plan: repair corners and modes were not stated, and repair could resize a 1.0 cell that gains a load (the drivers of ``frame_done`` and ``load_error``), which the frozen placement check fails.
      - low
      - The ECO repairs at the slow and fast corners with the flow's constraints, which leave ``scan_en`` free so that shift paths are timed too, and every 1.0 cell is held unchanged.
      - sign-off ``slack`` in both modes and ``frozen`` on the release 1.1 layout
-     - see runs/015
+     - passed: 0 release 1.0 cells moved or resized, and sign-off ``slack`` passed in both modes at every corner (runs/015)
    * - DR-20
      - Release 1.1 plan: the starting database holds 95,386 fill cells, so new cells would find no free site.
      - low
      - The ECO removes the fill first and places it again after routing.
      - the ECO stage, which fails if fill is left after its removal, and sign-off ``placement``
-     - see runs/015
+     - passed: the stage removed all 95,386 fill cells and placed fill again after routing; sign-off ``placement`` passed (runs/015)
    * - DR-21
      - Release 1.1 plan: a core reset cut a frame at symbol 500 and the source went on with symbols 501 to 1023, whose ``sym_last`` then fell on position 522, so ``sym_error`` was set after the reset. The plan also read the clear selects from an unnamed write data.
      - low
      - ``interface.rst`` says that the rest of a cut frame counts as a framing error, and the core reset test starts a fresh frame. The selects are taken from the write data register that the 1.0 clear uses.
      - ``test=core_reset`` and the release 1.1 error runs of the testbench
-     - see runs/015
+     - passed: ``error_core_reset`` shows no ``sym_error`` after a fresh frame and one framing error for a resumed cut frame (runs/015 record run)
    * - DR-22
      - Release 1.0 views: the hand-off SPEF read the clock trees about 5% earlier than sign-off's extraction, so the fast core_clk to ctl_clk hold read +0.032 ns at the chip against +0.085 ns in sign-off.
      - medium
      - The hand-off extraction gives every via the technology LEF's resistance (the flow's database holds a tenth of it), and the views read-back compares every clock pair's setup and hold with sign-off's.
      - ``make views-check`` after each sign-off run
-     - see runs/015
+     - passed: the fast core_clk to ctl_clk hold reads +0.081 ns on the hand-off SPEF against +0.085 ns in sign-off, and every clock pair's setup and hold agrees within 0.031 ns (release 1.0 layout); ``make eco-views-check`` applies the same comparison to the 1.1 views (runs/016)

@@ -823,6 +823,27 @@ together in Verilator.
    * - ``test=reset_output``
      - ``core_rst_n`` alone while decisions are sent, and ``ctl_rst_n`` alone while a frame loads
 
+The release 1.1 bench (in ``eco/release_1_1.patch``) keeps these twelve
+runs. Five of them go on to a test of the framing-error flag after their
+own (``+then=``), so that every release 1.0 test still runs and the count
+stays at twelve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.1 test after it
+   * - ``test=registers``
+     - ``error_race``: a W1C of ``sym_error`` against a one-symbol frame accepted at each core_clk edge from -2 to 8, with address and data together, address first, data first and ``s_axi_bready`` held low, checking ``ERROR_COUNT``, ``sym_error`` and ``irq``
+   * - ``test=core_reset``
+     - ``error_core_reset``: ``core_rst_n`` alone in a load with the flag clear and then set, a fresh frame after it (no ``sym_error``), the cut frame resumed (one framing error), a W1C in flight, and an error and a W1C in the first cycle after the release
+   * - ``test=ctl_reset``
+     - ``error_ctl_reset``: ``ctl_rst_n`` alone with ``sym_error`` set, with a framing error just before and during the reset and with a W1C in flight at the first and second ctl_clk edge of the reset, then an access in the first cycle after the release
+   * - ``test=last_errors``
+     - ``error_flag``: both kinds of framing error, errors on consecutive core_clk edges, an error on each core_clk edge around a ctl_clk edge with its ``irq`` edge, every combination of the two interrupt enables with each flag, and W1C writes that clear one flag, the other, both, and two in a row
+   * - ``test=saturate``
+     - ``error_saturate``: errors while ``ERROR_COUNT`` holds at 0xFFFF still set ``sym_error``
+
 Debug runs outside this list may also compare every extrinsic write, through
 a probe bound to the crossbar. The sign-off runs do not reach inside the
 block.
@@ -842,10 +863,13 @@ CI runs ``signoff run --only lock,design,bench``, the flow through global
 placement, which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply, the equivalence
 check, ``signoff run --early`` on the placed design and the floorplan
-checker, and the reset-path check. ``make signoff`` rebuilds the block
-from a clean checkout to GDS and runs ``signoff run
-signoff/madrone_tcd.toml`` with the scan shift simulation, the reset-path
-check, the four-state simulation and the slice report. The block has
+checker, and the reset-path check, and then the lock, design and bench
+groups and the four-state simulation of the patched release 1.1 sources.
+``make signoff`` rebuilds the block from a clean checkout to GDS and runs
+``signoff run signoff/madrone_tcd.toml`` with the scan shift simulation,
+the reset-path check, the four-state simulation and the slice report, and
+then the release 1.1 ECO with ``signoff run signoff/madrone_tcd_eco.toml``
+and the same checks on its layout. The block has
 no hierarchy of hardened parts, so no separate flat-timing check is needed.
 The block is signed off when that run gives ``SIGNOFF PASS`` and these
 scripts pass. Until then each miss stands in ``signoff/pending`` with its

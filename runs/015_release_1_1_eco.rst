@@ -2,7 +2,7 @@ Release 1.1 ECO: framing-error interrupt on the routed release 1.0 block
 ========================================================================
 
 Runs: ``make eco-layout`` and ``signoff run signoff/madrone_tcd_eco.toml``
-on the working tree of commits a62675a to 3605413, 12:27 to 14:00. The
+on the working tree of commits a62675a to 3605413, 12:27 to 14:19. The
 start is the routed release 1.0 database, rebuilt unchanged by ``make``
 (final DEF SHA-256 prefix ``b7ce25e07763f163``, as in runs/013).
 
@@ -175,8 +175,41 @@ stages, 1.479 ns slow, 0.618 ns fast). A plan naming a cell that is not in
 the database stops the stage (FLW-1101), and ``scripts/eco_design.py``
 fails on a missing source.
 
-Not run here
-------------
+Testbench and mutants
+---------------------
 
-The function checks of the ECO configuration (bench, gate simulation,
-coverage, mutants) and the record are in the record run of runs/016.
+The patched bench keeps twelve runs, five of which go on to a release 1.1
+test (``+then=``). In Verilator all twelve pass in 11.6 s of simulation
+(8.4 s for release 1.0). The record run of the ECO configuration
+(``signoff run signoff/madrone_tcd_eco.toml --record --only
+function,logic,timing,layout,project``, 14:02 to 14:19) passed every group
+that it ran, the function checks among them::
+
+  PASS  bench        16 of 16 items passed, 734 s
+  PASS  gatesim      24 of 24 items passed, 757 s
+  PASS  coverage     3 of 3 items passed, 768 s
+  PASS  mutants      2 of 2 items passed, 906 s
+  PASS  goals        8 of 8 items passed, 0 s
+
+Coverage is 99.74% of lines and 99.68% of branches. The mutant draw caught
+30 of 30 over all modules and 18 of 20 in control logic. Two of the drawn
+mutants are in the new logic (the STATUS clear decode and the reset value
+of ``clear_sym_error``), and both were caught. The two survivors are the
+sequencer mutants of runs/006. A second draw (``--seed 2``) caught 29 of 30
+and 16 of 20; its five survivors are all in release 1.0 logic (the
+normalizer, ``half_end``, the sequencer's ``busy`` and ``gamma_valid``, and
+the metric crossing), and its new-logic mutants were caught too.
+
+Ten deliberately wrong versions of the patched RTL were each caught by the
+new tests: a clear that wins over an error at the same edge, a W1C that
+clears both flags, ``irq`` without the error term, no ``sym_error`` while
+``ERROR_COUNT`` is saturated, ``sym_error`` one edge late, a core reset
+that leaves ``sym_error``, a W1C started by bit 0 only, ``clear_sym_error``
+taken from bit 0, the flag read in bit 6, and ``CTRL`` bit 2 written
+without byte 0.
+
+Weaknesses of the bench: the clear-wins version is caught only by the
+edge-3 case of the race sweep, because ``sym_error`` starts set for the
+later offsets; the k+2 edge of ``ERROR_COUNT`` is seen only through reads;
+and when a W1C accepted during a core reset clears is neither specified
+nor tested.

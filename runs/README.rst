@@ -144,3 +144,12 @@ otherwise; an empty cell was not measured in that run.
      - 0
      - 0 (main rules)
      - 814,965
+   * - `015 <015_release_1_1_eco.rst>`_
+     - a62675a to 2246a57
+     - release 1.1 ECO, whole sign-off of the ECO configuration in two runs, PASS but the record
+     - +1.193
+     - 0
+     - +0.026
+     - 0
+     - 0 (main and extra rules)
+     - 815,749
