@@ -422,7 +422,11 @@ interrupt enable ``CTRL.error_irq_enable`` (``interface.rst``, Registers).
 It was made as a functional ECO on the routed release 1.0 database, so a
 chip that has placed the 1.0 abstract keeps its placement. The 1.1 views
 are built by ``make eco-layout`` into ``build/views_1_1/`` and read back
-by ``make eco-views-check`` as the 1.0 views are.
+by ``make eco-views-check`` as the 1.0 views are. Both releases were
+rebuilt and signed off from a clean checkout of commit 2246a57, and both
+read-backs passed (runs/016). On the 1.1 views every clock pair's setup
+and hold agrees with sign-off within 0.029 ns, and the fast core_clk to
+ctl_clk hold reads +0.079 ns against sign-off's +0.082 ns.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +487,7 @@ registers at the west edge. That path from ``core_clk`` to ``ctl_clk``
 keeps 2.46 ns of setup slack at the slow corner, and the block still runs
 at 57.5 MHz with room to spare. ``s_axi_bvalid`` drives more of the new
 logic than before, so it reaches its pin later, and its output budget
-keeps its margin (sign-off ``slack``, runs/015).
+keeps its margin (sign-off ``slack``, runs/015 and runs/016).
 
 The ``ctl_clk`` scan chain (``scan_in[7]`` to ``scan_out[7]``) has 135
 flip-flops in release 1.1, three more than in 1.0, and one chain on

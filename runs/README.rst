@@ -153,3 +153,12 @@ otherwise; an empty cell was not measured in that run.
      - 0
      - 0 (main and extra rules)
      - 815,749
+   * - `016 <016_release_1_1_signoff.rst>`_
+     - 2246a57
+     - whole sign-off of release 1.0 and of the release 1.1 ECO, release bars, PASS for both
+     - +1.193
+     - 0
+     - +0.026
+     - 0
+     - 0 (main rules)
+     - 815,749 (1.1)
