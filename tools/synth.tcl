@@ -57,13 +57,21 @@ set_keep_registers
 # layout scripts find the engines' registers by name
 set_flatten_separator .
 
-# Read the design and the functional constraints
+# Read the design and the functional constraints of the grade
+set sdc_file $root/constraints/madrone_tcd_func.sdc
+if {[info exists ::env(SYNTH_SDC_FILE)] && $::env(SYNTH_SDC_FILE) ne ""} {
+  set sdc_file [file normalize $::env(SYNTH_SDC_FILE)]
+}
 read_rtl -top madrone_tcd $sources
-read_sdc -read_dir /opt/signoff $root/constraints/madrone_tcd_func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build, keeping the inner stages for equivalence
-puts "synth: building madrone_tcd with $threads threads"
-synthesize -stages $out_dir/stages
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+puts "synth: building madrone_tcd with $threads threads against [file tail $sdc_file] $effort"
+synthesize {*}$effort -stages $out_dir/stages
 
 # Write the netlist and the register record
 write_netlist $out_dir/madrone_tcd.v

@@ -25,7 +25,8 @@ SDC_FILES := constraints/madrone_tcd.sdc constraints/madrone_tcd_func.sdc constr
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/madrone_tcd.v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
-SYNTH_SDC := constraints/madrone_tcd_func.sdc
+SYNTH_SDC ?= constraints/madrone_tcd_func.sdc
+SYNTH_EFFORT ?=
 
 # Synthesis reads a copy of the RTL, so that equivalence proves the netlist
 # against exactly the text it was built from
@@ -42,12 +43,13 @@ PLACED_NETLIST ?=
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(SYNTH_SDC)
 	@rm -rf $(SYNTH_DIR)/rtl
 	@mkdir -p $(SYNTH_DIR)/rtl
 	@cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	@echo "synth: $(SYNTH) tools/synth.tcl, log in $(SYNTH_DIR)/synth.log"
-	@$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1; \
+	@SYNTH_SDC_FILE=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1; \
 	  status=$$?; grep -E '^(Warning|ERROR|synth:)|FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log; \
 	  if [ $$status -ne 0 ]; then rm -f $@; echo "synth: FAIL (exit $$status)"; exit $$status; fi; \
 	  cat $(SYNTH_DIR)/summary.txt
