@@ -5,6 +5,7 @@ include tools/sim.mk
 include flow/flow.mk
 -include tb/scan/scan.mk
 include eco/eco.mk
+include grade/grade_140.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/madrone_tcd.toml
@@ -97,7 +98,8 @@ views-check: views-check-layout views-check-timing
 # its own, with the standard-cell views that the flow times with
 SRAM_FAST_LIBS := $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 CLOCK_TREE_DIR ?= build/clock_tree
-CLOCK_REPORT = CLOCK_REPORT_NETLIST=$(ECO_RESULTS)/6_final.v CLOCK_REPORT_SDC=constraints/madrone_tcd_func.sdc \
+CLOCK_REPORT_SDC_FILE ?= constraints/madrone_tcd_func.sdc
+CLOCK_REPORT = CLOCK_REPORT_NETLIST=$(ECO_RESULTS)/6_final.v CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC_FILE) \
   $(STA) -no_splash -exit scripts/clock_tree_report.tcl
 clock-tree-report:
 	CLOCK_REPORT_CORNER=slow CLOCK_REPORT_SPEF=$(VIEWS_DIR)/madrone_tcd_slow.spef CLOCK_REPORT_FILE=$(CLOCK_TREE_DIR)/slow.rpt \

@@ -1034,3 +1034,191 @@ with room for 30 repair cells.
 The chains after the ECO are seven ``core_clk`` chains of 1,057
 flip-flops, ``sym_error`` having joined the one chain of 1,056, and a
 ``ctl_clk`` chain of 135.
+
+Release 2.0: 140 MHz speed grade
+--------------------------------
+
+Release 2.0 is the release 1.1 function at 140 MHz for a modem that puts
+the decoder behind a 560 Msps channelizer. ``core_clk`` runs at 7.142 ns
+and ``ctl_clk`` at 14.284 ns, still synchronous with aligned rising edges,
+and scan shift stays at 25 MHz. The grade is built in new base layers, from
+synthesis up, with the release 1.0 floorplan scripts. Its abstract keeps
+the release 1.0 outline, keep-out, ports, pin shapes, pin order and supply
+pins, so that one floorplan of the chip serves both grades. Its limits are
+``signoff/madrone_tcd_140.limits.toml``. Corners, uncertainty, port budgets
+in nanoseconds, layers, IR drop, cell count and die area are those of the
+115 MHz block, and a frame must take at most 7,600 cycles, which at 140 MHz
+is at least 37.7 Mb/s. Since the layers are new, they carry spare cells, so
+that later fixes can be metal-only.
+
+Budgets at 7.142 ns
+~~~~~~~~~~~~~~~~~~~
+
+The neighbours' delays do not change with the grade, so the block keeps
+less of each period at its ports. The figures below are the time left for
+the block's own part of each path, after the outside delay and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 115 MHz
+     - 140 MHz
+   * - register to register, ``core_clk``
+     - 8.445 ns
+     - 6.892 ns
+   * - between ``core_clk`` and ``ctl_clk`` (one ``core_clk`` period, 0.35 ns uncertainty)
+     - 8.345 ns
+     - 6.792 ns
+   * - symbol inputs and ``sym_ready`` (3.8 ns outside)
+     - 4.645 ns
+     - 3.092 ns
+   * - decision port (3.3 ns outside)
+     - 5.145 ns
+     - 3.592 ns
+   * - AXI4-Lite port and ``irq`` (8.3 ns outside, ``ctl_clk``)
+     - 8.840 ns
+     - 5.734 ns
+   * - scan pins in ``func`` (30% of the period outside)
+     - 5.84 ns (``core_clk``)
+     - 4.75 ns (``core_clk``)
+
+Every port but ``sym_valid`` and ``dec_ready`` is registered with no logic
+in front, so only the two handshake inputs use a real share of their
+budget. In the release 1.0 layout at 8.695 ns the worst path from
+``sym_valid`` (to ``sym_ready``) had 1.93 ns of slack, so it keeps about
+0.37 ns at 7.142 ns if nothing else changes.
+
+The SRAM read budget of the 115 MHz block (see SRAM read budget) becomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ns
+     - 1P 512x32
+     - 2P 512x32
+     - 1P 64x64
+   * - upper access with 5% late derate
+     - 6.85
+     - 7.03
+     - 5.56
+   * - period less setup uncertainty (7.142 - 0.25)
+     - 6.892
+     - 6.892
+     - 6.892
+   * - setup of the capture register
+     - 0.36
+     - 0.36
+     - 0.36
+   * - slack left for the wire and the clock skew
+     - -0.32
+     - -0.50
+     - 0.97
+
+With the real load and slew the release 1.0 layout read the symbol RAMs
+with 1.54 ns and the extrinsic RAMs with 1.90 ns of slack at 8.695 ns
+(timing of ``build/views`` at the slow corner), which would be -0.01 ns and
++0.35 ns at 7.142 ns. So the six 512x32 macros read ahead of their capture
+registers. Their clock branch (see Clock tree) gets a second buffer for the
+capture registers, and after the tree is built, buffers are added behind it
+until the mean clock arrival at the capture registers is 0.4 ns after the
+macro's clock pins. The lead is taken from the paths into the macro's
+inputs, which had 3.3 ns and more to spare at 8.695 ns, and from the paths
+that start at the capture registers, which had more than 1 ns to spare at
+7.142 ns in the first trial. Hold into the macro's inputs gains the same
+0.4 ns. The 64x64 NII RAMs keep the release 1.0 branch.
+
+Logic paths
+~~~~~~~~~~~
+
+In the release 1.0 layout (synthesized and repaired for 8.695 ns), the
+worst classes of paths at the slow corner were these. The last column
+subtracts the 1.553 ns by which the period shrinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (start unit to end unit)
+     - slack at 8.695 ns
+     - same path at 7.142 ns
+   * - engine 1 sequencer (``ahead_slot``) to backward branch metrics (``gamma``)
+     - 1.18 ns
+     - -0.37 ns
+   * - state-metric loops, backward and forward
+     - 1.38 to 1.64 ns
+     - -0.17 to +0.08 ns
+   * - branch metrics to forward state metrics
+     - 1.45 ns
+     - -0.10 ns
+   * - symbol RAM read
+     - 1.54 ns
+     - -0.01 ns
+   * - control (``half_index``) to backward state metrics
+     - 1.55 ns
+     - 0.00 ns
+
+So every class of the 115 MHz block is within 0.4 ns of 7.142 ns before any
+work. The plan closes them by the means below, in this order, and takes a
+change of RTL only where a report shows that no layout means closes a
+class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - means
+     - classes
+   * - synthesis against 7.142 ns (``constraints/madrone_tcd_140_func.sdc``), with the release 1.0 settings
+     - every logic class. Synthesis' own estimate of the layout misses 7.142 ns by 0.02 ns, on a RAM read.
+   * - timing repair at both corners behind the tree, as in release 1.0
+     - the state-metric loops and the branch-metric paths, by sizing
+   * - memory clock lead of 0.4 ns
+     - the 512x32 reads
+   * - global-route reserve on Metal4 lowered from 0.15 to 0.10
+     - congestion in the east column beside engine 1's soft-output unit
+
+The state-metric update stays one cycle, as in release 1.0. A pipeline
+stage added elsewhere costs one cycle a half-iteration, 12 cycles a frame.
+The bench measured 7,488 cycles a frame, so 112 cycles are in reserve (nine
+such stages).
+
+The first trial with the release 1.0 settings alone (synthesis at 7.142 ns
+on the 1.0 floorplan, without the memory lead) had 268 endpoints below zero
+at placement, before timing repair, worst -0.90 ns from engine 1's
+soft-output unit to the crossbar. After the tree and repair none was below
+zero with estimated wires, and 192 were within 5% of the period, the worst
+being the symbol RAM reads at +0.003 ns. One vertical gcell edge beside
+engine 1's soft-output unit overflowed at global route.
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of the logic cells are spares, in clusters on a regular grid over
+the standard-cell area, clear of the bit slices, the macros and their
+channels, and the keep-out. Each cluster holds a NAND2, a NOR2, two
+inverters, two buffers, a MUX2, an AND-OR (``a21o``) and a scan flip-flop,
+with inputs tied low by the cluster's own tie cells (at most eight inputs a
+tie) and outputs open. Every spare is named ``spare_*``. They are placed
+and fixed after the power grid, before global placement, so that the
+placer works around them. The gates are ``dont_touch``. The flip-flop is
+not, because a ``dont_touch`` flip-flop stops the clock-tree builder, and
+its clock pin is tied, so it is no clock sink.
+
+Flow and sign-off
+~~~~~~~~~~~~~~~~~
+
+``grade/grade_140.mk`` holds the grade's steps. The release 1.1 patch and
+any RTL patch of the grade (``grade/*.patch``, RTL files alone) are applied
+to a copy in ``build/grade_140/src``. The layout runs as the flow variants
+``grade_140`` (to the routed database) and ``grade_140_eco`` (the repair
+of the routed database), with ``flow/config_140.mk``, which reads
+``flow/config.mk`` and sets only what differs. The shared scripts take the
+new settings only where these are set, so the release 1.0 and 1.1
+databases rebuild unchanged. The sign-off configuration is
+``signoff/madrone_tcd_140.toml``. Its ``[frozen]`` table starts from the
+release 1.0 final DEF and keeps the ports, pin shapes, pin order and
+outline.
+
+Power grows with the clock. The release 1.0 block drew 65.6 mW at 115 MHz,
+so about 80 mW is expected at 140 MHz, and the IR drop of 0.084% rises to
+about 0.10%, far inside 3%.

@@ -6,23 +6,26 @@ ifndef PNR_EXE
 -include $(FLOW_ROOT)/tools/tools.mk
 endif
 
-FLOW_CONFIG := $(FLOW_ROOT)/flow/config.mk
+FLOW_CONFIG ?= $(FLOW_ROOT)/flow/config.mk
+FLOW_CONFIG_FILES ?= $(FLOW_CONFIG)
+FLOW_VARIANT ?= base
+ECO_VARIANT ?= eco
 FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),$(FLOW_ROOT)/build/synth/madrone_tcd.v)
 FLOW_SDC ?= $(FLOW_ROOT)/constraints/madrone_tcd_func.sdc
 FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 FLOW_THREADS ?= $(or $(PNR_THREADS),8)
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/madrone_tcd/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/base
-FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/madrone_tcd/base
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/madrone_tcd/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/madrone_tcd/$(FLOW_VARIANT)
 FLOW_IMAGE ?= $(FLOW_REPORTS)/3_place.png
 
 # Each stage runs in the stock flow without its own dependency checks. A stage's inputs record holds
 # the checksums of its files and its lines of the configuration; it is rewritten only when these
 # change, so a stage restarts when the content of its inputs changes, not their dates.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-  WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+  WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=$(FLOW_VARIANT) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
 
 empty :=
@@ -30,7 +33,7 @@ space := $(empty) $(empty)
 define inputs_record
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(1) | sed 's| $(FLOW_ROOT)/| |'; \
-	  grep -E '^export ($(subst $(space),|,$(strip $(2)))) ' $(FLOW_CONFIG) | sort || true; } > $@.new
+	  cat $(FLOW_CONFIG_FILES) | grep -E '^export ($(subst $(space),|,$(strip $(2)))) ' | sort || true; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): changed"; fi
 endef
 
@@ -55,13 +58,13 @@ MACRO_SETTINGS = KEEPOUT_FRACTION SYMBOL_CHANNEL EXTRINSIC_CHANNEL MACRO_GAP MAC
 SLICE_SETTINGS = TAPCELL_TCL POST_TAPCELL_TCL SLICE_BITS SLICE_FILL SLICE_HEIGHT_SHARE SLICE_LANE_FILL \
   SLICE_STATE_METRIC SLICE_FORWARD_BUFFER SLICE_BRANCH_BUFFER REGION_FANIN_DEPTH
 GRID_SETTINGS = PDN_TCL GRID_RAIL_WIDTH GRID_M4_WIDTH GRID_M4_PITCH GRID_M5_WIDTH GRID_M5_PITCH \
-  GRID_RAM_M5_WIDTH GRID_RAM_M5_PITCH GRID_TM1_WIDTH GRID_TM1_PITCH
+  GRID_RAM_M5_WIDTH GRID_RAM_M5_PITCH GRID_TM1_WIDTH GRID_TM1_PITCH POST_PDN_TCL SPARE_[A-Z_]+
 PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN POST_GLOBAL_PLACE_TCL SCAN_CHAINS \
   SCAN_SEGMENTS SCAN_BAND_HEIGHT SCAN_PORT_BUFFER
 RESIZE_SETTINGS = POST_RESIZE_TCL POST_DETAIL_PLACE_TCL
 CTS_SETTINGS = PRE_CTS_TCL CTS_CLUSTER_SIZE CTS_BUF_DISTANCE RAM_BRANCH_BUFFER SKIP_CTS_REPAIR_TIMING \
   POST_CTS_TCL CLOCK_DELAY_BUFFER CLOCK_DELAY_STAGES_MAX CLOCK_BALANCE_TOLERANCE HOLD_SLACK_MARGIN \
-  SETUP_SLACK_MARGIN CLOCK_SLEW_LIMIT
+  SETUP_SLACK_MARGIN CLOCK_SLEW_LIMIT RAM_CLOCK_LEAD_ROLES RAM_CLOCK_LEAD RAM_LEAD_BUFFER
 GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL GRT_LAYER_ADJUSTMENTS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 ROUTE_SETTINGS = OR_SEED
 FILL_SETTINGS = FILL_CELLS
@@ -103,7 +106,7 @@ $(FLOW_RESULTS)/2_3_floorplan_tapcell.inputs: $(SLICE_FILES) FORCE
 $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.inputs
 	$(ORFS) do-2_3_floorplan_tapcell
 
-GRID_FILES = $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_SCRIPTS)/grid.tcl
+GRID_FILES = $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_SCRIPTS)/grid.tcl $(GRID_HOOK_FILES)
 $(FLOW_RESULTS)/2_floorplan.inputs: $(GRID_FILES) FORCE
 	$(call inputs_record,$(GRID_FILES),$(GRID_SETTINGS))
 
@@ -244,8 +247,8 @@ $(FLOW_RESULTS)/6_final.floorplan: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/scri
 
 # Repair of the routed block: a variant of its own beside the base run, reported and streamed as
 # the base is. With nothing violated it passes the block on unchanged.
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/madrone_tcd/eco
-ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/madrone_tcd/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/$(ECO_VARIANT)
 ECO_SETTINGS = ECO_HOLD_CELL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN VIEW_CAPACITANCE_SCALE FILL_CELLS OR_SEED
 ECO_FILES = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SCRIPTS)/eco.tcl \
   $(FLOW_SCRIPTS)/parasitics.tcl
@@ -253,18 +256,18 @@ $(ECO_RESULTS)/eco.inputs: $(ECO_FILES) FORCE
 	$(call inputs_record,$(ECO_FILES),$(ECO_SETTINGS))
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco.inputs $(FLOW_SCRIPTS)/write_def.tcl
-	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb ECO_INPUT_SDC=$(FLOW_RESULTS)/6_final.sdc
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report
-	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_SCRIPTS)/write_def.tcl RUN_LOG_NAME_STEM=6_final_def \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(FLOW_SCRIPTS)/write_def.tcl RUN_LOG_NAME_STEM=6_final_def \
 	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_DEF=$(ECO_RESULTS)/6_final.def
 
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb
 	@test -e $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
-	$(ORFS) FLOW_VARIANT=eco do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -312,7 +315,7 @@ $(VIEWS_DIR)/madrone_tcd_%.lib: $(VIEWS_DIR)/madrone_tcd_%.spef $(VIEW_SDC_DIR)/
 
 $(VIEWS_DIR)/madrone_tcd_%.sdc: $(VIEWS_DIR)/work/parasitics.done $(FLOW_SDC_FILES) $(FLOW_SCRIPTS)/view_constraints.tcl
 	$(VIEW_RUN) RUN_SCRIPT=$(FLOW_SCRIPTS)/view_constraints.tcl RUN_LOG_NAME_STEM=view_constraints_$* \
-	  VIEW_MODE=$* VIEW_MODE_SDC=$(dir $(FLOW_SDC))madrone_tcd_$*.sdc
+	  VIEW_MODE=$* VIEW_MODE_SDC=$(if $(filter func,$*),$(FLOW_SDC),$(dir $(FLOW_SDC))madrone_tcd_$*.sdc)
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
 	@ls -l $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
@@ -360,3 +363,14 @@ flow-ci: flow-place flow-check flow-slices
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# Worst setup paths by class at one stage: placement and the tree with estimated wires, the
+# routed stages with the router's wires
+FLOW_CLASS_STAGE ?= 3_place
+FLOW_CLASS_PERIOD ?= 8.695
+FLOW_CLASS_SLACK_MAX ?= 1.0
+flow-classes: $(FLOW_RESULTS)/$(FLOW_CLASS_STAGE).odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/timing_classes.tcl RUN_LOG_NAME_STEM=$(FLOW_CLASS_STAGE)_classes \
+	  CHECK_ODB=$< CHECK_REPORT=$(FLOW_REPORTS)/$(FLOW_CLASS_STAGE)_classes.rpt CHECK_PERIOD=$(FLOW_CLASS_PERIOD) \
+	  CHECK_SLACK_MAX=$(FLOW_CLASS_SLACK_MAX) \
+	  CHECK_CLOCKS=$(if $(filter 3_%,$(FLOW_CLASS_STAGE)),0,1) CHECK_ROUTED=$(if $(filter 5_% 6_%,$(FLOW_CLASS_STAGE)),1,0)

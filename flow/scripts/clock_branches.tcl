@@ -81,13 +81,28 @@ foreach {role prefix master_pattern orient} $::macro_roles {
     $iterm disconnect
     $iterm connect $net
   }
+  set center_x [expr { round($sum_x / [llength $registers]) }]
+  set center_y [expr { round($sum_y / [llength $registers]) }]
+  $buffer setLocation $center_x $center_y
+  $buffer setPlacementStatus PLACED
+
+  # A memory that must read ahead of its capture registers gets a second buffer for them, so that
+  # the tree below it and the delay added after the tree leave the memory's clock pins alone.
+  set capture_net $net
+  if { $role in [env_or RAM_CLOCK_LEAD_ROLES {}] } {
+    set capture_buffer [odb::dbInst_create $block $branch_master clock_capture_buffer_$role]
+    set capture_net [odb::dbNet_create $block clock_capture_$role]
+    $capture_net setSigType CLOCK
+    [$capture_buffer findITerm A] connect $net
+    [$capture_buffer findITerm X] connect $capture_net
+    $capture_buffer setLocation $center_x $center_y
+    $capture_buffer setPlacementStatus PLACED
+  }
   foreach register $registers {
     set iterm [$register findITerm CLK]
     $iterm disconnect
-    $iterm connect $net
+    $iterm connect $capture_net
   }
-  $buffer setLocation [expr { round($sum_x / [llength $registers]) }] [expr { round($sum_y / [llength $registers]) }]
-  $buffer setPlacementStatus PLACED
   utl::info FLW 1005 [format "Clock branch of %-12s drives %d clock pins and %d capture registers." \
     $role [llength $clock_pins] [llength $registers]]
 }

@@ -56,6 +56,77 @@ if { abs($core_latency - $ctl_latency) > $::env(CLOCK_BALANCE_TOLERANCE) } {
   utl::error FLW 1013 [format "ctl_clk stays %.3f ns from core_clk after %d stages." \
     [expr { $ctl_latency - $core_latency }] $stages]
 }
+
+# Register clock pins in the tree below a clock buffer
+proc clock_pins_below { buffer } {
+  set pins {}
+  set nets [list [[$buffer findITerm X] getNet]]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if { [$load isOutputSignal] } {
+        continue
+      }
+      set inst [$load getInst]
+      set output [$inst getFirstOutput]
+      if { [[$load getMTerm] getName] eq "CLK" } {
+        lappend pins [get_pins [$inst getName]/CLK]
+      } elseif { $output ne "NULL" && [$output getNet] ne "NULL" } {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# Delay the capture registers of each memory that must read ahead of them until they see the clock
+# RAM_CLOCK_LEAD after the memory's clock pins. A read takes most of the period at the slow corner,
+# and the lead is taken from the paths into the memory's inputs, which have time to spare.
+foreach role [env_or RAM_CLOCK_LEAD_ROLES {}] {
+  set macro [find_role_macro $role]
+  set macro_name [$macro getName]
+  set macro_pins [get_pins -quiet [list $macro_name/A_CLK $macro_name/B_CLK]]
+  if { [llength $macro_pins] == 0 } {
+    utl::error FLW 1017 "No clock pin found on $macro_name."
+  }
+  set lead 0.0
+  set stages 0
+  while { $stages <= $::env(CLOCK_DELAY_STAGES_MAX) } {
+    estimate_parasitics -placement
+    set macro_arrival 0.0
+    foreach pin $macro_pins {
+      set macro_arrival [expr { max($macro_arrival, [get_property $pin arrival_max_rise]) }]
+    }
+    set total 0.0
+    set count 0
+    foreach pin [clock_pins_below [$block findInst clock_capture_buffer_$role]] {
+      set arrival [get_property $pin arrival_max_rise]
+      if { $arrival ne "" } {
+        set total [expr { $total + $arrival }]
+        incr count
+      }
+    }
+    if { $count == 0 } {
+      utl::error FLW 1014 "No capture register of $role behind its capture buffer."
+    }
+    set lead [expr { $total / $count - $macro_arrival }]
+    if { $lead >= $::env(RAM_CLOCK_LEAD) } {
+      break
+    }
+    set location [[sta::sta_to_db_inst [get_cells clock_capture_buffer_$role]] getLocation]
+    set capture_net [get_nets -of_objects [get_pins clock_capture_buffer_$role/X]]
+    insert_buffer -buffer_cell $::env(RAM_LEAD_BUFFER) -net $capture_net \
+      -location [list [to_microns [lindex $location 0]] [to_microns [lindex $location 1]]] \
+      -buffer_name ram_lead_$role -net_name clock_capture_lead_$role
+    incr stages
+  }
+  utl::info FLW 1015 [format "%s: capture registers %.3f ns behind the memory after %d stages of %s." \
+    $role $lead $stages $::env(RAM_LEAD_BUFFER)]
+  if { $lead < $::env(RAM_CLOCK_LEAD) } {
+    utl::error FLW 1016 [format "%s: capture registers only %.3f ns behind the memory." $role $lead]
+  }
+}
 detailed_placement
 
 # Read the constraints again against the built tree, so that the port budgets count from the

@@ -1,0 +1,109 @@
+# Release 2.0: the 140 MHz speed grade of the release 1.1 function, in new base layers
+
+GRADE_DIR := build/grade_140
+GRADE_SOURCES := $(GRADE_DIR)/src
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_SDC := constraints/madrone_tcd_140_func.sdc
+GRADE_CONFIG := flow/config_140.mk
+GRADE_CORE_PERIOD := 7.142
+GRADE_CTL_PERIOD := 14.284
+GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
+GRADE_SYNTH_NETLIST := $(GRADE_SYNTH_DIR)/madrone_tcd.v
+GRADE_SYNTH_EFFORT ?=
+GRADE_VARIANT := grade_140
+GRADE_ECO_VARIANT := grade_140_eco
+GRADE_PLACED = $(FLOW_WORK)/results/ihp-sg13g2/madrone_tcd/$(GRADE_VARIANT)
+GRADE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/madrone_tcd/$(GRADE_ECO_VARIANT)
+GRADE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/$(GRADE_ECO_VARIANT)
+GRADE_VIEWS := $(FLOW_ROOT)/build/views_140
+GRADE_SIGNOFF_CONFIG := signoff/madrone_tcd_140.toml
+GRADE_SIGNOFF_OUT ?= build/signoff/grade_140
+
+.PHONY: grade-sources grade-synth grade-place grade-grt grade-layout grade-function grade-signoff-run \
+  grade-equiv grade-xcheck grade-views-check grade-clock-tree-report grade-scan-shift grade-reset-paths \
+  grade-spares grade-classes grade-picture
+
+# Release 1.1 sources with the grade's own RTL changes, if any, and the grade's clocks
+$(GRADE_DESIGN): $(ECO_PATCH) $(GRADE_PATCHES) $(FROZEN_SOURCES) $(GRADE_SDC) $(GRADE_CONFIG) scripts/eco_design.py
+	rm -rf $(GRADE_SOURCES)
+	mkdir -p $(GRADE_SOURCES)
+	cp -a design.json rtl tb $(GRADE_SOURCES)/
+	patch -p1 --no-backup-if-mismatch -d $(GRADE_SOURCES) < $(ECO_PATCH)
+	for file in $(GRADE_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(GRADE_SOURCES) < $$file || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(GRADE_SOURCES)/design.json $(GRADE_SOURCES) $@ \
+	  --clock core_clk=$(GRADE_CORE_PERIOD) --clock ctl_clk=$(GRADE_CTL_PERIOD) \
+	  --flow-config $(GRADE_CONFIG) --flow-sdc $(GRADE_SDC)
+
+grade-sources: $(GRADE_DESIGN)
+
+# Synthesis against the grade's clocks
+GRADE_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
+$(GRADE_SYNTH_NETLIST): $(GRADE_DESIGN) tools/synth.tcl
+	$(MAKE) --no-print-directory -f tools/tools.mk synth RTL_FILES="$(GRADE_RTL_FILES)" SYNTH_DIR=$(GRADE_SYNTH_DIR) \
+	  SYNTH_SDC=$(GRADE_SDC) SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT)
+
+grade-synth: $(GRADE_SYNTH_NETLIST)
+
+# The layout flow as variants of their own, on the release 1.0 floorplan scripts
+GRADE_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) ECO_VARIANT=$(GRADE_ECO_VARIANT) \
+  FLOW_CONFIG=$(abspath $(GRADE_CONFIG)) FLOW_CONFIG_FILES="$(abspath flow/config.mk $(GRADE_CONFIG))" \
+  FLOW_NETLIST=$(abspath $(GRADE_SYNTH_NETLIST)) FLOW_SDC=$(abspath $(GRADE_SDC)) \
+  MODE_SDC_func=$(GRADE_SDC)
+
+grade-place: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) flow-place flow-check flow-slices
+
+grade-layout: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) flow-all
+	$(GRADE_FLOW) eco
+	$(GRADE_FLOW) views VIEWS_FROM=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS)
+	$(GRADE_FLOW) flow-check flow-slices FLOW_CHECK_DEF=$(GRADE_RESULTS)/6_final.def \
+	  FLOW_SLICE_DEF=$(GRADE_RESULTS)/6_final.def
+
+# Worst setup paths by class at a stage of the grade's layout
+GRADE_CLASS_STAGE ?= 3_place
+GRADE_CLASS_SLACK_MAX ?= 1.0
+grade-classes:
+	$(GRADE_FLOW) flow-classes FLOW_CLASS_STAGE=$(GRADE_CLASS_STAGE) FLOW_CLASS_PERIOD=$(GRADE_CORE_PERIOD) \
+	  FLOW_CLASS_SLACK_MAX=$(GRADE_CLASS_SLACK_MAX)
+
+grade-grt: $(GRADE_SYNTH_NETLIST)
+	$(GRADE_FLOW) flow-grt
+
+# Sign-off of the grade: the sources alone (CI), or everything
+grade-function: $(GRADE_DESIGN)
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_grade_function
+
+grade-signoff-run: $(GRADE_DESIGN)
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) $(RECORD) $(RELEASE) --out $(GRADE_SIGNOFF_OUT)
+
+# Own checks on the grade's sources and layout
+grade-equiv: $(GRADE_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory -f tools/tools.mk equiv RTL_FILES="$(GRADE_RTL_FILES)" SYNTH_DIR=$(GRADE_SYNTH_DIR) \
+	  EQUIV_DIR=$(GRADE_DIR)/equiv
+
+grade-xcheck: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory xcheck RTL_FILES="$(GRADE_RTL_FILES)" XCHECK_DIR=build/tb/xcheck_140
+
+grade-views-check:
+	$(GRADE_FLOW) views-check VIEWS_FROM=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS) \
+	  ECO_DEF=$(GRADE_RESULTS)/6_final.def VIEWS_CHECK_SIGNOFF=$(GRADE_SIGNOFF_OUT) VIEWS_CHECK_WORK=build/views_check_140
+
+grade-clock-tree-report:
+	$(MAKE) --no-print-directory clock-tree-report ECO_RESULTS=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS) \
+	  CLOCK_TREE_DIR=build/clock_tree_140 CLOCK_REPORT_SDC_FILE=$(GRADE_SDC)
+
+grade-scan-shift:
+	@$(PYTHON) scripts/scan_shift.py --report $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/$(GRADE_VARIANT)/3_scan_chains.rpt \
+	  --simulator "$(SCAN_SIMULATOR)" --seed $(SCAN_SEED) --jobs $(SCAN_JOBS) \
+	  --netlist $(GRADE_RESULTS)/6_final.v --work $(SCAN_DIR)/grade_140
+
+GRADE_MODE_SDCS := func:$(GRADE_SDC) shift:constraints/madrone_tcd_shift.sdc
+grade-reset-paths:
+	for entry in $(GRADE_MODE_SDCS); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  RESET_CHECK_MODE=$$mode RESET_CHECK_SDC=$$sdc \
+	    RESET_CHECK_NETLIST=$(GRADE_RESULTS)/6_final.v RESET_CHECK_SPEF=$(GRADE_RESULTS)/6_final.spef \
+	    RESET_CHECK_REPORT=build/reset_paths/grade_140_$$mode.rpt $(RESET_CHECK) || exit 1; \
+	done
