@@ -147,13 +147,15 @@ signoff-run:
 # Rebuild everything from a clean checkout and sign it off, with the project's own checks
 SIGNOFF_STEPS := model-test signoff-layout signoff-run views-check clock-tree-report cell-counts scan-shift-routed \
   reset-paths-routed xcheck equiv \
-  eco-layout eco-signoff-run eco-views-check eco-clock-tree-report eco-scan-shift eco-reset-paths eco-xcheck eco-equiv
+  eco-layout eco-signoff-run eco-views-check eco-clock-tree-report eco-scan-shift eco-reset-paths eco-xcheck eco-equiv \
+  grade-layout grade-spares grade-signoff-run grade-views-check grade-clock-tree-report grade-scan-shift \
+  grade-reset-paths grade-xcheck grade-equiv
 signoff:
 	LOG_DIR=build/signoff/logs scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 # What CI runs on every landing
 CI_STEPS := model-test signoff-function synth equiv flow-ci equiv-flow scan-shift reset-paths early xcheck \
-  eco-function eco-xcheck
+  eco-function eco-xcheck grade-function
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 

@@ -683,8 +683,8 @@ states, 100 um for each net.
      - the cell rails
    * - Metal4
      - vertical
-     - 3.0 um
-     - 100.8 um
+     - 2.2 um
+     - 50.4 um
      - between macros
    * - Metal5
      - horizontal
@@ -771,6 +771,13 @@ the drop does not size this grid. Three other rules do:
   current of a 100.8 um by 60.48 um patch, 0.25 mA at the design density.
   Its 24 cuts carry 10 uA each. A 2.2 um Metal4 strap would give 16 cuts
   of 15 uA, over that reading.
+
+The table and the cut count were worked for Metal4 straps of 3.0 um at
+100.8 um. The layout draws them 2.2 um wide at 50.4 um (``GRID_M4_WIDTH``
+and ``GRID_M4_PITCH``), so each crossing collects a patch half as wide,
+0.125 mA over 16 cuts or 8 uA a cut, and the rail segments between Metal4
+straps are half as long. Every drop in the table is therefore an upper
+bound for the grid as drawn.
 
 Every metal strap carries less than a tenth of its ``DCCURRENTDENSITY``
 (the largest is 0.12 mA in a Metal4 or Metal5 strap). The estimated drop of
@@ -1081,14 +1088,25 @@ uncertainty.
      - 8.840 ns
      - 5.734 ns
    * - scan pins in ``func`` (30% of the period outside)
-     - 5.84 ns (``core_clk``)
-     - 4.75 ns (``core_clk``)
+     - 5.84 ns (``core_clk``), 11.92 ns (``ctl_clk``)
+     - 4.75 ns (``core_clk``), 9.75 ns (``ctl_clk``)
 
-Every port but ``sym_valid`` and ``dec_ready`` is registered with no logic
-in front, so only the two handshake inputs use a real share of their
-budget. In the release 1.0 layout at 8.695 ns the worst path from
-``sym_valid`` (to ``sym_ready``) had 1.93 ns of slack, so it keeps about
-0.37 ns at 7.142 ns if nothing else changes.
+The scan pins are the exception to budgets in nanoseconds. Their budget is
+30% of the chain's period in the limits as in the constraints, so in
+``func`` the outside delay becomes 2.143 ns against ``core_clk`` and
+4.285 ns against ``ctl_clk`` (2.6 ns and 5.2 ns at 115 MHz), and 12 ns in
+``shift`` as before.
+
+Most ports are registered with no logic in front. The inputs with logic
+behind them are ``sym_valid`` (14 levels to the load unit's position
+counter and ``sym_ready``), ``dec_ready``, ``sym_last`` (five gates to the
+position counter) and ``s_axi_arvalid`` (five gates to the read index).
+Read on the release 1.0 layout at the grade's periods, they keep 0.37 ns,
+1.11 ns, 1.16 ns and 4.02 ns. The grade's synthesis builds the
+``sym_valid`` path 0.46 ns slower at zero wire than the 1.0 netlist, so
+before repair it misses by 0.774 ns in synthesis' report against the
+constraints, and ``sym_valid`` to the load unit is a class of its own
+below.
 
 The SRAM read budget of the 115 MHz block (see SRAM read budget) becomes:
 
@@ -1122,12 +1140,18 @@ with 1.54 ns and the extrinsic RAMs with 1.90 ns of slack at 8.695 ns
 +0.35 ns at 7.142 ns. So the six 512x32 macros read ahead of their capture
 registers. Their clock branch (see Clock tree) gets a second buffer for the
 capture registers, and after the tree is built, buffers are added behind it
-until the mean clock arrival at the capture registers is 0.4 ns after the
-macro's clock pins. The lead is taken from the paths into the macro's
-inputs, which had 3.3 ns and more to spare at 8.695 ns, and from the paths
-that start at the capture registers, which had more than 1 ns to spare at
-7.142 ns in the first trial. Hold into the macro's inputs gains the same
-0.4 ns. The 64x64 NII RAMs keep the release 1.0 branch.
+until the mean clock arrival at the capture registers is a set lead after
+the macro's clock pins: 0.4 ns for the single-port and 0.6 ns for the
+two-port macros. Sign-off credits about 0.9 of the measured lead, since it
+takes the capture clock early and the macro's clock late, so the two-port
+lead is set at 0.6 ns to cover its 0.50 ns. The macro's clock pins do not
+move, so the paths into its inputs keep their slack and their hold, which
+stays the tightest of the block at the fast corner (0.03 to 0.10 ns on the
+release 1.0 layout). The lead is taken from the paths that start at the
+capture registers, which keep 1.4 ns and more on the release 1.0 layout at
+7.142 ns, and from the scan paths into the capture registers, whose hold
+repair must add it at the fast corner. The 64x64 NII RAMs keep the release
+1.0 branch.
 
 Logic paths
 ~~~~~~~~~~~
@@ -1169,10 +1193,10 @@ class.
    * - means
      - classes
    * - synthesis against 7.142 ns (``constraints/madrone_tcd_140_func.sdc``), with the release 1.0 settings
-     - every logic class. Synthesis' own estimate of the layout misses 7.142 ns by 0.02 ns, on a RAM read.
+     - every logic class. Against the constraints synthesis misses by 0.774 ns (``sym_valid`` to the load unit) before any sizing.
    * - timing repair at both corners behind the tree, as in release 1.0
      - the state-metric loops and the branch-metric paths, by sizing
-   * - memory clock lead of 0.4 ns
+   * - memory clock lead of 0.4 ns (single-port) and 0.6 ns (two-port)
      - the 512x32 reads
    * - global-route reserve on Metal4 lowered from 0.15 to 0.10
      - congestion in the east column beside engine 1's soft-output unit

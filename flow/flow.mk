@@ -373,4 +373,12 @@ flow-classes: $(FLOW_RESULTS)/$(FLOW_CLASS_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/timing_classes.tcl RUN_LOG_NAME_STEM=$(FLOW_CLASS_STAGE)_classes \
 	  CHECK_ODB=$< CHECK_REPORT=$(FLOW_REPORTS)/$(FLOW_CLASS_STAGE)_classes.rpt CHECK_PERIOD=$(FLOW_CLASS_PERIOD) \
 	  CHECK_SLACK_MAX=$(FLOW_CLASS_SLACK_MAX) \
-	  CHECK_CLOCKS=$(if $(filter 3_%,$(FLOW_CLASS_STAGE)),0,1) CHECK_ROUTED=$(if $(filter 5_% 6_%,$(FLOW_CLASS_STAGE)),1,0)
+	  CHECK_CLOCKS=$(if $(filter 3_%,$(FLOW_CLASS_STAGE)),0,1) CHECK_ROUTED=$(if $(filter 5_%,$(FLOW_CLASS_STAGE)),1,0) \
+	  CHECK_SPEF=$(if $(filter 6_final,$(FLOW_CLASS_STAGE)),$(FLOW_RESULTS)/6_final.spef)
+
+# Spare cells of a routed DEF, against the places that the power-grid stage gave them
+FLOW_SPARE_DEF ?= $(FLOW_RESULTS)/6_final.def
+FLOW_SPARE_REPORT ?= $(FLOW_REPORTS)/spare_cells.rpt
+flow-spares: $(FLOW_SPARE_DEF)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report \
+	  CHECK_DEF=$(FLOW_SPARE_DEF) CHECK_REPORT=$(FLOW_SPARE_REPORT) SPARE_PLACEMENT=$(FLOW_REPORTS)/2_spare_cells.rpt

@@ -25,7 +25,7 @@ GRADE_SIGNOFF_OUT ?= build/signoff/grade_140
   grade-spares grade-classes grade-picture
 
 # Release 1.1 sources with the grade's own RTL changes, if any, and the grade's clocks
-$(GRADE_DESIGN): $(ECO_PATCH) $(GRADE_PATCHES) $(FROZEN_SOURCES) $(GRADE_SDC) $(GRADE_CONFIG) scripts/eco_design.py
+$(GRADE_DESIGN): $(ECO_PATCH) $(GRADE_PATCHES) $(FROZEN_SOURCES) scripts/eco_design.py
 	rm -rf $(GRADE_SOURCES)
 	mkdir -p $(GRADE_SOURCES)
 	cp -a design.json rtl tb $(GRADE_SOURCES)/
@@ -49,13 +49,18 @@ grade-synth: $(GRADE_SYNTH_NETLIST)
 GRADE_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) ECO_VARIANT=$(GRADE_ECO_VARIANT) \
   FLOW_CONFIG=$(abspath $(GRADE_CONFIG)) FLOW_CONFIG_FILES="$(abspath flow/config.mk $(GRADE_CONFIG))" \
   FLOW_NETLIST=$(abspath $(GRADE_SYNTH_NETLIST)) FLOW_SDC=$(abspath $(GRADE_SDC)) \
-  MODE_SDC_func=$(GRADE_SDC)
+  GRID_HOOK_FILES=$(abspath flow/scripts/spare_cells.tcl)
 
 grade-place: $(GRADE_SYNTH_NETLIST)
 	$(GRADE_FLOW) flow-place flow-check flow-slices
 
+GRADE_CLASS_STAGES := 3_place 4_cts 5_1_grt 6_final
 grade-layout: $(GRADE_SYNTH_NETLIST)
 	$(GRADE_FLOW) flow-all
+	for stage in $(GRADE_CLASS_STAGES); do \
+	  $(GRADE_FLOW) flow-classes FLOW_CLASS_STAGE=$$stage FLOW_CLASS_PERIOD=$(GRADE_CORE_PERIOD) || exit 1; \
+	done
+	$(GRADE_FLOW) cell-counts
 	$(GRADE_FLOW) eco
 	$(GRADE_FLOW) views VIEWS_FROM=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS)
 	$(GRADE_FLOW) flow-check flow-slices FLOW_CHECK_DEF=$(GRADE_RESULTS)/6_final.def \
@@ -98,6 +103,12 @@ grade-scan-shift:
 	@$(PYTHON) scripts/scan_shift.py --report $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/$(GRADE_VARIANT)/3_scan_chains.rpt \
 	  --simulator "$(SCAN_SIMULATOR)" --seed $(SCAN_SEED) --jobs $(SCAN_JOBS) \
 	  --netlist $(GRADE_RESULTS)/6_final.v --work $(SCAN_DIR)/grade_140
+
+# Every spare cluster with its place and cells, checked on the final layout against where the
+# power-grid stage put it
+grade-spares:
+	$(GRADE_FLOW) flow-spares FLOW_SPARE_DEF=$(GRADE_RESULTS)/6_final.def \
+	  FLOW_SPARE_REPORT=$(GRADE_REPORTS)/spare_cells.rpt
 
 GRADE_MODE_SDCS := func:$(GRADE_SDC) shift:constraints/madrone_tcd_shift.sdc
 grade-reset-paths:

@@ -407,9 +407,16 @@ proc scan_loads { net } {
   return $loads
 }
 
+# Spare flip-flops (spare_*) stay out of the chains until an ECO uses them
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] findMTerm SCD] ne "NULL" } {
+  if { [[$inst getMaster] findMTerm SCD] eq "NULL" } {
+    continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    incr spare_flops
+  } else {
     dict set scan_flops $inst 0
   }
 }
@@ -480,7 +487,7 @@ dict for {inst seen} $scan_flops {
 }
 set expected [list core_clk core_clk core_clk core_clk core_clk core_clk core_clk ctl_clk]
 result scan_chains [expr { [llength $chain_faults] == 0 && $unchained == 0 }] \
-  "[dict size $scan_flops] scan flip-flops, $unchained unchained [lrange $chain_faults 0 3]"
+  "[dict size $scan_flops] scan flip-flops, $unchained unchained, $spare_flops spares [lrange $chain_faults 0 3]"
 result scan_clocks [expr { $chain_clocks eq $expected }] "chains on {$chain_clocks}"
 result scan_enable [expr { $bad_enable == 0 }] "$bad_enable scan flip-flops whose SCE is not on scan_en"
 
@@ -490,6 +497,7 @@ set depth 0
 set widest 0
 set strangers {}
 set enables 0
+set diodes 0
 while { [llength $tree_nets] > 0 && $depth < 64 } {
   set next {}
   foreach net $tree_nets {
@@ -504,6 +512,9 @@ while { [llength $tree_nets] > 0 && $depth < 64 } {
       set master [[$inst getMaster] getName]
       if { $pin eq "SCE" } {
         incr enables
+      } elseif { [string match sg13g2_antenna* $master] } {
+        # an antenna diode that the router's repair put on the net
+        incr diodes
       } elseif { $pin eq "A" && [regexp {_(buf|inv)_} $master] } {
         foreach output {X Y} {
           set out [$inst findITerm $output]
@@ -521,7 +532,7 @@ while { [llength $tree_nets] > 0 && $depth < 64 } {
   incr depth
 }
 result scan_enable_tree [expr { [llength $strangers] == 0 && $widest <= 8 }] \
-  "$enables test-enable pins, $depth levels, fanout up to $widest, [llength $strangers] other loads [lrange $strangers 0 3]"
+  "$enables test-enable pins, $diodes antenna diodes, $depth levels, fanout up to $widest, [llength $strangers] other loads [lrange $strangers 0 3]"
 
 set plain 0
 foreach inst [$block getInsts] {

@@ -57,11 +57,12 @@ set rules {
   "tap, endcap, physical"  master {^sg13g2_(tap|endcap)}
   "antenna diode"          name   {^ANTENNA_}
   "antenna diode"          master {antenna}
+  "spare cell"             name   {^spare_}
   "tie"                    master {^sg13g2_tie(hi|lo)$}
   "scan port buffer"       name   {^scan_(in|out)_buffer\d+$}
   "port buffer"            name   {^(input|output)\d+$}
   "clock delay chain"      name   {^ctl_clock_delay\d*$}
-  "memory clock branch"    name   {^clock_branch_buffer_}
+  "memory clock branch"    name   {^(clock_branch_buffer_|clock_capture_buffer_|ram_lead_)}
   "clock tree buffer"      name   {^clkbuf_}
   "clock tree load"        name   {^clkload\d+$}
   "clock gate"             master {^sg13g2_slgcp_}

@@ -47,14 +47,21 @@ if { [llength $unmatched] > 0 } {
 # Every endpoint constrained, every input and output delayed, every register clocked
 # The placer's timer lists an input port that drives nothing (the unused low AXI address bits) as
 # an unconstrained endpoint once the port delays take a reference pin; OpenSTA does not. Such
-# ports are noted and every other warning fails the check.
+# ports are noted and every other warning fails the check. A spare flip-flop (spare_*) has its clock
+# tied until an ECO uses it, so its clock pin is noted as unclocked and any other such pin fails.
 with_output_to_variable setup_text { set setup_clean [check_setup -verbose] }
 puts $setup_text
 set setup_lines {}
 set unloaded {}
+set spare_clocks {}
 foreach line [split $setup_text \n] {
   set name [string trim $line]
-  if { $name eq "" || [string match "Warning: There are * unconstrained endpoints." $name] } {
+  if { $name eq "" || [string match "Warning: There are * unconstrained endpoints." $name]
+       || [regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $name] } {
+    continue
+  }
+  if { [regexp {^spare_[^/]+/CLK$} $name] } {
+    lappend spare_clocks $name
     continue
   }
   set bterm [$block findBTerm $name]
@@ -66,6 +73,9 @@ foreach line [split $setup_text \n] {
 }
 if { [llength $unloaded] > 0 } {
   note "check_setup: [llength $unloaded] inputs that drive nothing: $unloaded"
+}
+if { [llength $spare_clocks] > 0 } {
+  note "check_setup: [llength $spare_clocks] spare flip-flops with their clock tied"
 }
 if { !$setup_clean && [llength $setup_lines] > 0 } {
   lappend failures "check_setup"

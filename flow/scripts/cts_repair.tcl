@@ -81,9 +81,13 @@ proc clock_pins_below { buffer } {
 }
 
 # Delay the capture registers of each memory that must read ahead of them until they see the clock
-# RAM_CLOCK_LEAD after the memory's clock pins. A read takes most of the period at the slow corner,
-# and the lead is taken from the paths into the memory's inputs, which have time to spare.
+# the role's lead (RAM_CLOCK_LEAD) after the memory's clock pins. A read takes most of the period at
+# the slow corner, and the lead is taken from the paths that start at the capture registers.
 foreach role [env_or RAM_CLOCK_LEAD_ROLES {}] {
+  if { ![dict exists [env_or RAM_CLOCK_LEAD {}] $role] } {
+    utl::error FLW 1018 "RAM_CLOCK_LEAD names no lead for $role."
+  }
+  set target [dict get $::env(RAM_CLOCK_LEAD) $role]
   set macro [find_role_macro $role]
   set macro_name [$macro getName]
   set macro_pins [get_pins -quiet [list $macro_name/A_CLK $macro_name/B_CLK]]
@@ -111,7 +115,7 @@ foreach role [env_or RAM_CLOCK_LEAD_ROLES {}] {
       utl::error FLW 1014 "No capture register of $role behind its capture buffer."
     }
     set lead [expr { $total / $count - $macro_arrival }]
-    if { $lead >= $::env(RAM_CLOCK_LEAD) } {
+    if { $lead >= $target } {
       break
     }
     set location [[sta::sta_to_db_inst [get_cells clock_capture_buffer_$role]] getLocation]
@@ -123,7 +127,7 @@ foreach role [env_or RAM_CLOCK_LEAD_ROLES {}] {
   }
   utl::info FLW 1015 [format "%s: capture registers %.3f ns behind the memory after %d stages of %s." \
     $role $lead $stages $::env(RAM_LEAD_BUFFER)]
-  if { $lead < $::env(RAM_CLOCK_LEAD) } {
+  if { $lead < $target } {
     utl::error FLW 1016 [format "%s: capture registers only %.3f ns behind the memory." $role $lead]
   }
 }

@@ -63,13 +63,14 @@ proc serpentine { units southward } {
   return $order
 }
 
-# Sort scan flip-flops into clocks; each must have exactly one
+# Sort scan flip-flops into clocks; each must have exactly one. Spare flip-flops (spare_*) have
+# their clock tied and stay out of the chains until an ECO uses them.
 set clock_of [dict create]
 set chain_plan $::env(SCAN_CHAINS)
 foreach {clock chains} $chain_plan {
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
     set inst [$block findInst [get_full_name $cell]]
-    if { $inst eq "NULL" || [[$inst getMaster] findMTerm SCD] eq "NULL" } {
+    if { $inst eq "NULL" || [[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]] } {
       continue
     }
     if { [dict exists $clock_of $inst] } {
@@ -79,7 +80,8 @@ foreach {clock chains} $chain_plan {
   }
 }
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] findMTerm SCD] ne "NULL" && ![dict exists $clock_of $inst] } {
+  if { [[$inst getMaster] findMTerm SCD] ne "NULL" && ![dict exists $clock_of $inst]
+       && ![string match spare_* [$inst getName]] } {
     utl::error FLW 972 "Scan flip-flop [plain_name [$inst getName]] has no scan clock."
   }
 }

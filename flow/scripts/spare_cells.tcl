@@ -3,7 +3,6 @@
 source $::env(FLOW_SCRIPT_DIR)/geometry.tcl
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # Read the settings
 foreach name {SPARE_COLUMNS SPARE_ROWS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_FANOUT SPARE_MACRO_HALO
@@ -15,8 +14,9 @@ foreach name {SPARE_COLUMNS SPARE_ROWS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_FANO
 set columns $::env(SPARE_COLUMNS)
 set rows $::env(SPARE_ROWS)
 set tie_fanout $::env(SPARE_TIE_FANOUT)
-if { [llength $::env(SPARE_CELLS)] % 2 != 0 } {
-  utl::error FLW 1201 "SPARE_CELLS must hold pairs of role and cell: $::env(SPARE_CELLS)"
+if { [llength $::env(SPARE_CELLS)] % 2 != 0 || [dict size $::env(SPARE_CELLS)] * 2 != [llength $::env(SPARE_CELLS)]
+     || [lsearch -glob [dict keys $::env(SPARE_CELLS)] tie*] >= 0 } {
+  utl::error FLW 1201 "SPARE_CELLS must hold pairs of a role, unique and not named tie*, and a cell."
 }
 
 # Find the cells and their input pins
@@ -50,14 +50,15 @@ if { $tie_pin eq "" || [input_pins $tie_master] ne "" } {
 }
 
 # Share the inputs out evenly between as few tie cells as the fanout limit allows
-set inputs {}
+set input_count 0
 foreach {role master_name} $::env(SPARE_CELLS) {
-  foreach pin [input_pins [find_master $master_name]] {
-    lappend inputs [list $role $pin]
-  }
+  incr input_count [llength [input_pins [find_master $master_name]]]
 }
-set tie_count [expr { int(ceil([llength $inputs] / double($tie_fanout))) }]
-set tie_share [expr { int(ceil([llength $inputs] / double($tie_count))) }]
+if { $input_count == 0 } {
+  utl::error FLW 1211 "Spare cells: the cells of SPARE_CELLS have no inputs."
+}
+set tie_count [expr { int(ceil($input_count / double($tie_fanout))) }]
+set tie_share [expr { int(ceil($input_count / double($tie_count))) }]
 
 # Order the cluster: each tie cell stands just before the first cell that it feeds
 set order {}
@@ -73,38 +74,26 @@ foreach {role master_name} $::env(SPARE_CELLS) {
   lappend order [list $role $master_name 0]
 }
 set site [core_site]
-set site_width [$site getWidth]
 set cluster_width 0
 foreach entry $order {
   incr cluster_width [[find_master [lindex $entry 1]] getWidth]
 }
 
-# Side of a macro that carries its signal pins
+# Side of a macro that carries its signal pins; the floorplan keeps every macro at R0 or MX
 proc pin_side { inst } {
   lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
+  set offset 0.0
   foreach iterm [$inst getITerms] {
-    if { [$iterm getSigType] in {POWER GROUND} } {
-      continue
+    if { [$iterm getSigType] ni {POWER GROUND} } {
+      lassign [box_microns [$iterm getBBox]] px0 py0 px1 py1
+      set offset [expr { $offset + ($py0 + $py1) / 2.0 - ($y0 + $y1) / 2.0 }]
     }
-    lassign [box_microns [$iterm getBBox]] px0 py0 px1 py1
-    set sum_x [expr { $sum_x + ($px0 + $px1) / 2.0 }]
-    set sum_y [expr { $sum_y + ($py0 + $py1) / 2.0 }]
-    incr count
   }
-  if { $count == 0 } {
-    return ""
-  }
-  set x [expr { $sum_x / $count }]
-  set y [expr { $sum_y / $count }]
-  set distances [list south [expr { $y - $y0 }] north [expr { $y1 - $y }] west [expr { $x - $x0 }] east [expr { $x1 - $x }]]
-  return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+  return [expr { $offset > 0 ? "north" : "south" }]
 }
 
-# Collect the areas that stay clear of spares: the bit-slice regions, the macros with their halo,
-# the channels between facing macros and the placement blockages of the keep-out
+# Collect the areas that stay clear of spares: the bit-slice regions, the macros and the channels
+# between facing macros with a halo round each, and the placement blockages of the keep-out
 set clear {}
 foreach region [$block getRegions] {
   if { [string match slice_* [$region getName]] } {
@@ -120,32 +109,25 @@ foreach inst [$block getInsts] {
     lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
     lappend clear [list "macro [plain_name [$inst getName]]" \
       [expr { $x0 - $halo }] [expr { $y0 - $halo }] [expr { $x1 + $halo }] [expr { $y1 + $halo }]]
-    lappend macros [list $inst [pin_side $inst] $x0 $y0 $x1 $y1]
+    lappend macros [list [plain_name [$inst getName]] [pin_side $inst] $x0 $y0 $x1 $y1]
   }
 }
-foreach first $macros {
-  foreach second $macros {
-    lassign $first inst_a side_a ax0 ay0 ax1 ay1
-    lassign $second inst_b side_b bx0 by0 bx1 by1
-    set box {}
-    if { $side_a eq "north" && $side_b eq "south" && $by0 >= $ay1 } {
-      set box [list [expr { max($ax0, $bx0) }] $ay1 [expr { min($ax1, $bx1) }] $by0]
-    } elseif { $side_a eq "east" && $side_b eq "west" && $bx0 >= $ax1 } {
-      set box [list $ax1 [expr { max($ay0, $by0) }] $bx0 [expr { min($ay1, $by1) }]]
-    }
-    if { $box eq "" } {
-      continue
-    }
-    lassign $box x0 y0 x1 y1
-    if { $x1 > $x0 && $y1 > $y0 && min($x1 - $x0, $y1 - $y0) <= $::env(SPARE_CHANNEL_MAX) } {
-      lappend clear [list "channel [plain_name [$inst_a getName]] [plain_name [$inst_b getName]]" \
-        [expr { $x0 - $halo }] [expr { $y0 - $halo }] [expr { $x1 + $halo }] [expr { $y1 + $halo }]]
+foreach below $macros {
+  foreach above $macros {
+    lassign $below name_a side_a ax0 ay0 ax1 ay1
+    lassign $above name_b side_b bx0 by0 bx1 by1
+    set x0 [expr { max($ax0, $bx0) }]
+    set x1 [expr { min($ax1, $bx1) }]
+    if { $side_a eq "north" && $side_b eq "south" && $by0 >= $ay1 && $x1 > $x0
+         && $by0 - $ay1 <= $::env(SPARE_CHANNEL_MAX) } {
+      lappend clear [list "channel $name_a $name_b" [expr { $x0 - $halo }] [expr { $ay1 - $halo }] \
+        [expr { $x1 + $halo }] [expr { $by0 + $halo }]]
     }
   }
 }
 foreach blockage [$block getBlockages] {
   if { ![$blockage isSoft] } {
-    lappend clear [list blockage {*}[box_microns [$blockage getBBox]]]
+    lappend clear [list "keep-out blockage" {*}[box_microns [$blockage getBBox]]]
   }
 }
 utl::info FLW 1204 "Spare cells: [llength $clear] areas to keep clear, clusters [format %.2f \
@@ -189,7 +171,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  for { set band [expr { ([$box yMin] - $row_height) / $row_height }] } { $band <= [$box yMax] / $row_height } { incr band } {
+  set last [expr { [$box yMax] / $row_height }]
+  for { set band [expr { ([$box yMin] - $row_height) / $row_height }] } { $band <= $last } { incr band } {
     if { ![dict exists $rows_by_band $band] } {
       continue
     }
@@ -206,11 +189,11 @@ foreach inst [$block getInsts] {
 # Nearest free spot to a point, in database units: a cluster origin on whole sites whose cells
 # touch no blocked span and whose centre keeps the spacing from the given cluster centres.
 # Returns the row, the origin's x and the distance.
-proc nearest_spot { x y width centres } {
+proc nearest_spot { x y width centres row_list blocked } {
   set spacing [to_dbu $::env(SPARE_SPACING)]
   set best ""
   set best_distance Inf
-  foreach row $::row_list {
+  foreach row $row_list {
     set box [$row getBBox]
     set row_y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
     set dy [expr { abs($row_y - $y) }]
@@ -220,7 +203,7 @@ proc nearest_spot { x y width centres } {
 
     # Collect the forbidden origins of the row
     set forbidden {}
-    foreach span [dict get $::blocked $row] {
+    foreach span [dict get $blocked $row] {
       lassign $span a b
       lappend forbidden [list [expr { $a - $width }] $b]
     }
@@ -229,7 +212,8 @@ proc nearest_spot { x y width centres } {
       set apart [expr { abs($centre_y - $row_y) }]
       if { $apart < $spacing } {
         set reach [expr { sqrt(double($spacing) * $spacing - $apart * $apart) }]
-        lappend forbidden [list [expr { $centre_x - $reach - $width / 2.0 }] [expr { $centre_x + $reach - $width / 2.0 }]]
+        lappend forbidden [list [expr { $centre_x - $reach - $width / 2.0 }] \
+          [expr { $centre_x + $reach - $width / 2.0 }]]
       }
     }
     lappend forbidden [list [expr { [$box xMax] - $width }] Inf]
@@ -257,9 +241,10 @@ proc nearest_spot { x y width centres } {
   return $best
 }
 
-# Grid points over the core, those on free rows first. A point on a macro, a channel or a slice
-# region then moves to the nearest free rows at least SPARE_SPACING from every cluster placed
-# before it, so that two displaced points do not end up side by side at one macro edge.
+# Rank the grid points by the distance to their nearest free spot. Points on free rows are placed
+# first; a point on a macro, a channel or a slice region then moves to the nearest spot at least
+# SPARE_SPACING from every cluster placed before it, so that two displaced points do not end up
+# side by side at one macro edge.
 lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set pitch_x [expr { ($core_x1 - $core_x0) / $columns }]
 set pitch_y [expr { ($core_y1 - $core_y0) / $rows }]
@@ -269,7 +254,7 @@ for { set row_index 0 } { $row_index < $rows } { incr row_index } {
     set cluster spare_c${column}_r$row_index
     set grid_x [expr { $core_x0 + ($column + 0.5) * $pitch_x }]
     set grid_y [expr { $core_y0 + ($row_index + 0.5) * $pitch_y }]
-    set spot [nearest_spot [to_dbu $grid_x] [to_dbu $grid_y] $cluster_width {}]
+    set spot [nearest_spot [to_dbu $grid_x] [to_dbu $grid_y] $cluster_width {} $row_list $blocked]
     if { $spot eq "" } {
       utl::error FLW 1205 [format "Spare cluster %s: no free row span of %.2f um in the core." \
         $cluster [to_microns $cluster_width]]
@@ -284,7 +269,7 @@ set spare_count 0
 set placed [dict create]
 foreach point [lsort -real -index 3 $points] {
   lassign $point cluster grid_x grid_y
-  set spot [nearest_spot [to_dbu $grid_x] [to_dbu $grid_y] $cluster_width $centres]
+  set spot [nearest_spot [to_dbu $grid_x] [to_dbu $grid_y] $cluster_width $centres $row_list $blocked]
   if { $spot eq "" } {
     utl::error FLW 1206 [format "Spare cluster %s: no free row span of %.2f um at least %.0f um from the\
       other clusters." $cluster [to_microns $cluster_width] $::env(SPARE_SPACING)]
@@ -293,7 +278,7 @@ foreach point [lsort -real -index 3 $points] {
   set y [[$row getBBox] yMin]
   set lines [list [format "%-14s %9.2f %9.2f %9.2f %9.2f %8.2f" $cluster [to_microns $x] [to_microns $y] \
     $grid_x $grid_y [to_microns $distance]]]
-  lappend centres [list [expr { $x + $cluster_width / 2.0 }] [expr { ([[$row getBBox] yMin] + [[$row getBBox] yMax]) / 2.0 }]]
+  lappend centres [list [expr { $x + $cluster_width / 2.0 }] [expr { $y + $row_height / 2.0 }]]
 
   # Create the cells
   set start $x
@@ -368,7 +353,8 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if { [$iterm getSigType] in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ni {VDD VSS}) } {
+    set net [$iterm getNet]
+    if { [$iterm getSigType] in {POWER GROUND} && ($net eq "NULL" || [$net getName] ni {VDD VSS}) } {
       utl::error FLW 1208 "Spare cell [$inst getName] has pin [[$iterm getMTerm] getName] off the supplies."
     }
   }
