@@ -5,6 +5,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export SDC_FILE = $(FLOW_ROOT_DIR)/constraints/madrone_tcd_140_func.sdc
 export FLOW_SDC_FILE := $(SDC_FILE)
 
+# Floorplan: the signal pins of the release 1.0 abstract, shape for shape, so that the chip's
+# floorplan serves both grades
+export FOOTPRINT_TCL = $(FLOW_SCRIPT_DIR)/pins_from_def.tcl
+export PIN_SOURCE_DEF = $(FLOW_ROOT_DIR)/build/flow/results/ihp-sg13g2/madrone_tcd/eco/6_final.def
+
 # Clock tree: the 512x32 memories read ahead of their capture registers
 # A read at the slow corner takes up to 6.85 ns (single-port) and 7.03 ns (two-port) with 5% derate,
 # against 6.53 ns left of the period after uncertainty and the capture register's setup. The

@@ -19,6 +19,7 @@ GRADE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/$(GRADE_ECO_VARIANT)
 GRADE_VIEWS := $(FLOW_ROOT)/build/views_140
 GRADE_SIGNOFF_CONFIG := signoff/madrone_tcd_140.toml
 GRADE_SIGNOFF_OUT ?= build/signoff/grade_140
+GRADE_PIN_SOURCE := build/flow/results/ihp-sg13g2/madrone_tcd/eco/6_final.def
 
 .PHONY: grade-sources grade-synth grade-place grade-grt grade-layout grade-function grade-signoff-run \
   grade-equiv grade-xcheck grade-views-check grade-clock-tree-report grade-scan-shift grade-reset-paths \
@@ -49,13 +50,14 @@ grade-synth: $(GRADE_SYNTH_NETLIST)
 GRADE_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) ECO_VARIANT=$(GRADE_ECO_VARIANT) \
   FLOW_CONFIG=$(abspath $(GRADE_CONFIG)) FLOW_CONFIG_FILES="$(abspath flow/config.mk $(GRADE_CONFIG))" \
   FLOW_NETLIST=$(abspath $(GRADE_SYNTH_NETLIST)) FLOW_SDC=$(abspath $(GRADE_SDC)) \
-  GRID_HOOK_FILES=$(abspath flow/scripts/spare_cells.tcl)
+  GRID_HOOK_FILES=$(abspath flow/scripts/spare_cells.tcl) \
+  FLOORPLAN_HOOK_FILES="$(abspath flow/scripts/pins_from_def.tcl $(GRADE_PIN_SOURCE))"
 
-grade-place: $(GRADE_SYNTH_NETLIST)
+grade-place: $(GRADE_SYNTH_NETLIST) $(GRADE_PIN_SOURCE)
 	$(GRADE_FLOW) flow-place flow-check flow-slices
 
 GRADE_CLASS_STAGES := 3_place 4_cts 5_1_grt 6_final
-grade-layout: $(GRADE_SYNTH_NETLIST)
+grade-layout: $(GRADE_SYNTH_NETLIST) $(GRADE_PIN_SOURCE)
 	$(GRADE_FLOW) flow-all
 	for stage in $(GRADE_CLASS_STAGES); do \
 	  $(GRADE_FLOW) flow-classes FLOW_CLASS_STAGE=$$stage FLOW_CLASS_PERIOD=$(GRADE_CORE_PERIOD) || exit 1; \
@@ -118,3 +120,9 @@ grade-reset-paths:
 	    RESET_CHECK_NETLIST=$(GRADE_RESULTS)/6_final.v RESET_CHECK_SPEF=$(GRADE_RESULTS)/6_final.spef \
 	    RESET_CHECK_REPORT=build/reset_paths/grade_140_$$mode.rpt $(RESET_CHECK) || exit 1; \
 	done
+
+# Layout picture with the spare clusters marked
+grade-picture: $(GRADE_RESULTS)/6_final.def
+	$(PYTHON) scripts/eco_picture.py --def $< --image $(FLOW_ROOT)/doc/images/release_2_0_spares.png \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(VIEW_MACRO_LEFS) \
+	  --marked '^spare_'
