@@ -257,7 +257,7 @@ def group_of(pin):
     return names
 
 
-def fmt(value):
+def formatted(value):
     return "none" if value is None else f"{value:.3f}"
 
 
@@ -282,7 +282,7 @@ def text_table(title, header, rows):
 def rst_table(title, header, rows):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
-        lines.append(f"   * - {row[0] if row[0] != '' else '..'}")
+        lines.append(f"   * - {row[0]}")
         lines.extend(f"     - {cell}" if cell != "" else "     -" for cell in row[1:])
     return "\n".join(lines) + "\n"
 
@@ -328,18 +328,18 @@ def compare_views(arguments):
 
     # Tabulate the worst figure of each port group
     header = ["figure", "point"] + labels + [f"{last} - {first}", f"worst pin in {last}"]
+    order = list(FIGURES.values())
+    order[order.index("clock to output")] = "clock to output, late"
+    order.insert(order.index("clock to output, late") + 1, "clock to output, early")
     for name, patterns in PORT_GROUPS:
         figures = []
         for label in labels:
             for key, tables in arcs_of[label].items():
                 if group_of(key[0]) != [name] or key[0] in CLOCKS:
                     continue
-                for figure, figure_tables in arc_figures(key, tables):
+                for figure, _ in arc_figures(key, tables):
                     if figure not in figures:
                         figures.append(figure)
-        order = list(FIGURES.values())
-        order[order.index("clock to output")] = "clock to output, late"
-        order.insert(order.index("clock to output, late") + 1, "clock to output, early")
         figures.sort(key=order.index)
         rows = []
         for figure in figures:
@@ -358,7 +358,7 @@ def compare_views(arguments):
                             if not better:
                                 worst[label] = (value, key[0])
                 values = [worst[label][0] if label in worst else None for label in labels]
-                rows.append([figure, point_name] + [fmt(value) for value in values]
+                rows.append([figure, point_name] + [formatted(value) for value in values]
                             + [change(values[0], values[-1]), worst[last][1] if last in worst else ""])
         title = f"{name} ({' '.join(patterns)})"
         if not rows:
@@ -379,7 +379,7 @@ def compare_views(arguments):
                               if key[0] == clock and key[2] == timing_type for table in arc_tables]
                     values.append(figure_value(tables, figure, point) if tables else None)
                 rows.append([clock, figure, "any" if timing_type == "minimum_period" else point_name]
-                            + [fmt(value) for value in values] + [change(values[0], values[-1])])
+                            + [formatted(value) for value in values] + [change(values[0], values[-1])])
     output.append(text_table("clocks", header, rows))
     rst.append(rst_table("clocks", header, rows))
 
@@ -398,7 +398,7 @@ def compare_views(arguments):
     worse.sort(key=lambda item: (-item[0], item[1]))
     header = ["pin", "related pin", "type", "figure",
               f"{first} smallest", f"{last} smallest", f"{first} reference", f"{last} reference", "worse by"]
-    rows = [[pin, related, timing_type, figure, fmt(before[0]), fmt(after[0]), fmt(before[1]), fmt(after[1]),
+    rows = [[pin, related, timing_type, figure, formatted(before[0]), formatted(after[0]), formatted(before[1]), formatted(after[1]),
              f"{loss:.3f}"]
             for loss, (pin, related, timing_type), figure, before, after in worse]
     title = f"arcs of {last} worse than {first} by more than {arguments.worse_ns} ns"
