@@ -23,7 +23,7 @@ GRADE_PIN_SOURCE := build/flow/results/ihp-sg13g2/madrone_tcd/eco/6_final.def
 
 .PHONY: grade-sources grade-synth grade-place grade-grt grade-layout grade-function grade-signoff-run \
   grade-equiv grade-xcheck grade-views-check grade-clock-tree-report grade-scan-shift grade-reset-paths \
-  grade-spares grade-classes grade-picture
+  grade-spares grade-classes grade-picture liberty-tables
 
 # Release 1.1 sources with the grade's own RTL changes, if any, and the grade's clocks
 $(GRADE_DESIGN): $(ECO_PATCH) $(GRADE_PATCHES) $(FROZEN_SOURCES) scripts/eco_design.py
@@ -62,8 +62,8 @@ grade-layout: $(GRADE_SYNTH_NETLIST) $(GRADE_PIN_SOURCE)
 	for stage in $(GRADE_CLASS_STAGES); do \
 	  $(GRADE_FLOW) flow-classes FLOW_CLASS_STAGE=$$stage FLOW_CLASS_PERIOD=$(GRADE_CORE_PERIOD) || exit 1; \
 	done
-	$(GRADE_FLOW) cell-counts
 	$(GRADE_FLOW) eco
+	$(GRADE_FLOW) cell-counts
 	$(GRADE_FLOW) views VIEWS_FROM=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS)
 	$(GRADE_FLOW) flow-check flow-slices FLOW_CHECK_DEF=$(GRADE_RESULTS)/6_final.def \
 	  FLOW_SLICE_DEF=$(GRADE_RESULTS)/6_final.def
@@ -126,3 +126,14 @@ grade-picture: $(GRADE_RESULTS)/6_final.def
 	$(PYTHON) scripts/eco_picture.py --def $< --image $(FLOW_ROOT)/doc/images/release_2_0_spares.png \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(VIEW_MACRO_LEFS) \
 	  --marked '^spare_'
+
+# Liberty views of releases 1.0, 1.1 and 2.0 side by side: the worst arc of each port group and
+# the clocks' minimum periods at every corner, and every 2.0 arc worse than 1.0's by over 50 ps
+LIBERTY_TABLES_DIR := build/liberty_tables
+liberty-tables:
+	mkdir -p $(LIBERTY_TABLES_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON) scripts/compare_liberty.py --view 1.0=$(VIEWS_DIR)/madrone_tcd_$$corner.lib \
+	    --view 1.1=$(RELEASE_VIEWS)/madrone_tcd_$$corner.lib --view 2.0=$(GRADE_VIEWS)/madrone_tcd_$$corner.lib \
+	    --worse-ns 0.05 --rst $(LIBERTY_TABLES_DIR)/$$corner.rst > $(LIBERTY_TABLES_DIR)/$$corner.txt || exit 1; \
+	done

@@ -48,7 +48,8 @@ if { !$in_pins || [llength $pins] == 0 } {
   utl::error FLW 932 "No signal pin found in $source."
 }
 
-# Give each port of the block the pin of the same name
+# Give each port of the block the pin of the same name, fixed, since the flow's pin placement after
+# the first global placement moves every pin that is only placed
 set copied 0
 foreach pin $pins {
   lassign $pin name layer_name x0 y0 x1 y1 x y
@@ -65,7 +66,7 @@ foreach pin $pins {
   }
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin $layer [expr { $x + $x0 }] [expr { $y + $y0 }] [expr { $x + $x1 }] [expr { $y + $y1 }]
-  $bpin setPlacementStatus PLACED
+  $bpin setPlacementStatus FIRM
   incr copied
 }
 
