@@ -256,11 +256,13 @@ ECO_FILES = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SCRIP
 $(ECO_RESULTS)/eco.inputs: $(ECO_FILES) FORCE
 	$(call inputs_record,$(ECO_FILES),$(ECO_SETTINGS))
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco.inputs $(FLOW_SCRIPTS)/write_def.tcl
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco.inputs $(FLOW_SCRIPTS)/write_def.tcl $(FLOW_SCRIPTS)/final_netlist.tcl
 	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb ECO_INPUT_SDC=$(FLOW_RESULTS)/6_final.sdc
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(FLOW_SCRIPTS)/final_netlist.tcl RUN_LOG_NAME_STEM=6_final_netlist \
+	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_VERILOG=$(ECO_RESULTS)/6_final.v
 	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(FLOW_SCRIPTS)/write_def.tcl RUN_LOG_NAME_STEM=6_final_def \
 	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_DEF=$(ECO_RESULTS)/6_final.def
 
