@@ -22,6 +22,8 @@ BENCH = os.path.join(ROOT, "tb/scan/madrone_tcd_scan_tb.sv")
 CELL_MODELS = [os.path.join(ROOT, "tb/scan/sg13g2_slgcp_1.v")]
 CLOCK_PORTS = {"core_clk": 0, "ctl_clk": 1}
 CHAINS = 8
+SPARE_PREFIX = "spare_"
+TIE_LOW_CELL = re.compile(r"^sg13g2_tielo$")
 MARGIN = 16
 
 
@@ -116,6 +118,12 @@ def build_models(work, liberty, sram_liberties, macros):
     return cells, srams
 
 
+def input_pins(netlist, name):
+    """Input pins of an instance's cell, connected or not."""
+    directions = netlist.cell_ports.get(netlist.cell_of(name)) or {}
+    return sorted(pin for pin, direction in directions.items() if direction == "input")
+
+
 def trace(netlist, sequential, report, segments, checks):
     """Chains traced from the netlist, each compared with the stitch report."""
     flops, plain = scan_netlist.scan_flops(netlist, sequential)
@@ -160,10 +168,26 @@ def trace(netlist, sequential, report, segments, checks):
         checks.add(f"chain {index} does not invert", result["inversions"] % 2 == 0,
                    f"{result['inversions']} inversions")
 
-    # Coverage and balance
-    missing = [flop for flop in flops if flop not in on_chain]
+    # Coverage and balance; spare flip-flops stay off the chains until an ECO uses them
+    spares = [flop for flop in flops if flop.startswith(SPARE_PREFIX)]
+    functional = [flop for flop in flops if not flop.startswith(SPARE_PREFIX)]
+    missing = [flop for flop in functional if flop not in on_chain]
     checks.add("every scan flip-flop is on a chain", not missing,
-               f"{len(on_chain)} of {len(flops)} on chains" + (f", e.g. {missing[0]} is not" if missing else ""))
+               f"{len(functional) - len(missing)} of {len(functional)} on chains, {len(spares)} spares apart"
+               + (f", e.g. {missing[0]} is not" if missing else ""))
+    chained_spares = [flop for flop in spares if flop in on_chain]
+    checks.add("no spare flip-flop is on a chain", not chained_spares,
+               f"{len(spares)} spare flip-flops" + (f", e.g. {chained_spares[0]} is" if chained_spares else ""))
+
+    # Every input of a spare flip-flop tied low, the clock included
+    loose = []
+    for flop in spares:
+        for pin in input_pins(netlist, flop):
+            driver = netlist.drivers.get(netlist.pin_net(flop, pin))
+            if driver is None or driver[0] != "cell" or not TIE_LOW_CELL.match(netlist.cell_of(driver[1])):
+                loose.append(f"{flop}/{pin}")
+    checks.add("every input of a spare flip-flop is tied low", not loose,
+               f"{len(spares)} spare flip-flops" + (f", {len(loose)} loose pins, e.g. {loose[0]}" if loose else ""))
     core_lengths = [len(traced[index]["flops"]) for index in range(CHAINS)
                     if report.get(index, {}).get("clock") == "core_clk"]
     if core_lengths:
@@ -173,10 +197,10 @@ def trace(netlist, sequential, report, segments, checks):
     # Scan enable of every scan flip-flop and clock gate
     gates = [name for name, (cell, _) in netlist.instances.items() if scan_netlist.CLOCK_GATE_CELL.match(cell)]
     roots = {}
-    for name in flops + gates:
+    for name in functional + gates:
         roots.setdefault(scan_netlist.enable_root(netlist, name, enable_cache), []).append(name)
     checks.add("scan_en drives SCE of every scan flip-flop and clock gate", set(roots) == {"scan_en"},
-               f"{len(flops)} flip-flops, {len(gates)} clock gates"
+               f"{len(functional)} flip-flops, {len(gates)} clock gates"
                + "".join(f"; {len(names)} from {root}, e.g. {names[0]}" for root, names in roots.items()
                          if root != "scan_en"))
 
