@@ -149,7 +149,7 @@ SIGNOFF_STEPS := model-test signoff-layout signoff-run views-check clock-tree-re
   reset-paths-routed xcheck equiv \
   eco-layout eco-signoff-run eco-views-check eco-clock-tree-report eco-scan-shift eco-reset-paths eco-xcheck eco-equiv \
   grade-layout grade-spares grade-signoff-run grade-views-check grade-clock-tree-report grade-scan-shift \
-  grade-reset-paths grade-xcheck grade-equiv liberty-tables
+  grade-reset-paths grade-xcheck grade-equiv liberty-tables port-paths
 signoff:
 	LOG_DIR=build/signoff/logs scripts/run_steps.sh $(SIGNOFF_STEPS)
 

@@ -23,7 +23,7 @@ GRADE_PIN_SOURCE := build/flow/results/ihp-sg13g2/madrone_tcd/eco/6_final.def
 
 .PHONY: grade-sources grade-synth grade-place grade-grt grade-layout grade-function grade-signoff-run \
   grade-equiv grade-xcheck grade-views-check grade-clock-tree-report grade-scan-shift grade-reset-paths \
-  grade-spares grade-classes grade-picture liberty-tables
+  grade-spares grade-classes grade-picture liberty-tables port-paths
 
 # Release 1.1 sources with the grade's own RTL changes, if any, and the grade's clocks
 $(GRADE_DESIGN): $(ECO_PATCH) $(GRADE_PATCHES) $(FROZEN_SOURCES) scripts/eco_design.py
@@ -137,3 +137,23 @@ liberty-tables:
 	    --view 1.1=$(RELEASE_VIEWS)/madrone_tcd_$$corner.lib --view 2.0=$(GRADE_VIEWS)/madrone_tcd_$$corner.lib \
 	    --worse-ns 0.05 --rst $(LIBERTY_TABLES_DIR)/$$corner.rst > $(LIBERTY_TABLES_DIR)/$$corner.txt || exit 1; \
 	done
+
+# Every port path and the ctl_clk register paths of the three releases' final layouts, one timer
+# session per release and corner, the evidence behind the Liberty tables
+PORT_PATHS_DIR := build/port_paths
+PORT_PATHS_RELEASES := 1.0:$(ECO_RESULTS):$(VIEWS_DIR):constraints/madrone_tcd_func.sdc \
+  1.1:$(RELEASE_RESULTS):$(RELEASE_VIEWS):constraints/madrone_tcd_func.sdc \
+  2.0:$(GRADE_RESULTS):$(GRADE_VIEWS):$(GRADE_SDC)
+port-paths:
+	mkdir -p $(PORT_PATHS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  for entry in $(PORT_PATHS_RELEASES); do \
+	    set -- $$(echo $$entry | tr : ' '); release=$$1; results=$$2; views=$$3; sdc=$$4; \
+	    PORT_PATHS_RELEASE=$$release PORT_PATHS_CORNER=$$corner PORT_PATHS_NETLIST=$$results/6_final.v \
+	      PORT_PATHS_SPEF=$$views/madrone_tcd_$$corner.spef PORT_PATHS_SDC=$$sdc \
+	      $(STA) -no_splash -exit scripts/port_paths.tcl > $(PORT_PATHS_DIR)/$${release}_$$corner.log 2>&1 || exit 1; \
+	    ! grep -q "^Error\|^Warning" $(PORT_PATHS_DIR)/$${release}_$$corner.log || \
+	      { echo "port paths: FAIL, see $(PORT_PATHS_DIR)/$${release}_$$corner.log"; exit 1; }; \
+	  done; \
+	done
+	@echo "port paths: $(PORT_PATHS_DIR)"

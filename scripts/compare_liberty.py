@@ -315,6 +315,13 @@ def compare_views(arguments):
             if not any(group_of(pin) == [name] for pin in pins[label]):
                 raise ViewError(f"{path}: port group {name} has no pins")
 
+        # Refuse a view whose pins differ from the first view's, since its missing arcs would go unlisted
+        missing = sorted(set(pins[views[0][0]]) - set(pins[label]))
+        extra = sorted(set(pins[label]) - set(pins[views[0][0]]))
+        if missing or extra:
+            raise ViewError(f"{path}: {len(missing)} pins of {views[0][1]} missing ({' '.join(missing[:5])}), "
+                            f"{len(extra)} pins added ({' '.join(extra[:5])})")
+
     labels = [label for label, _ in views]
     first, last = labels[0], labels[-1]
     points = [("smallest", (None, None)), ("reference", (arguments.slew_ns, arguments.load_pf))]
@@ -426,6 +433,11 @@ def compare_views(arguments):
         say(f"wrote {arguments.rst}")
     say(f"{len(worse)} arcs of {last} worse than {first} by more than {arguments.worse_ns} ns, "
         f"{len(only)} arcs in one view only")
+
+    # Fail on an arc that one view lacks, which no figure above compares
+    partial = sorted(key for key in set().union(*arcs_of.values()) if not all(key in arcs for arcs in arcs_of.values()))
+    if partial:
+        raise ViewError(f"{len(partial)} arcs missing from at least one view, first {partial[0]}")
 
 
 def main():
