@@ -163,40 +163,40 @@ test netlist with a spare flip-flop.
      - high
      - Spare flip-flops (``spare_*``) stay out of the chains until an ECO uses them. The scan stitch skips them, the stage checks note their tied clock pins and fail on any other unclocked pin, and the floorplan check counts them apart.
      - the grade's stage checks, ``make grade-spares``, the floorplan and scan checks and the scan shift simulation on the grade's layout
-     - STATUS_23
+     - passed: the grade's stage checks, floorplan check, views read-back and routed scan check pass with the 40 spare flip-flops apart, and the scan and views checks fail on a spare moved onto ``scan_en`` or renamed (runs/018)
    * - DR-24
      - Release 2.0 plan: the first routed grade layout missed setup by 7.6 ps at the slow corner on ``u_engine0.u_sequencer.ahead_slot[3]`` to ``u_engine0.u_backward.gamma[18]``, through weak gates on long nets that repair at a margin of 0 left unsized. The routed repair's own extraction read that path 10 ps better than sign-off.
      - high
      - Timing repair behind the tree, at global route and on the routed database keeps 0.1 ns of setup margin in the grade (``SETUP_SLACK_MARGIN``).
      - sign-off ``slack`` on the grade
-     - STATUS_24
+     - passed: sign-off ``slack`` 39 of 39, setup +0.115 ns at the slow corner (runs/018)
    * - DR-25
      - Release 2.0 plan: a lead of 0.4 ns on the two-port reads leaves them at about 0 ns, since sign-off credits about 0.9 of the measured lead (capture clock early, macro clock late) and the shortfall is 0.50 ns. The grade met it only because the tree happened to give 0.70 ns.
      - medium
      - The lead is set per macro, 0.4 ns for the single-port and 0.6 ns for the two-port macros.
      - the clock-tree stage's lead figures and sign-off ``slack`` on the memory reads
-     - STATUS_25
+     - passed: the lead is 0.425 to 0.463 ns on the single-port and 0.721 ns on the two-port macros, and every memory read meets setup in sign-off (runs/017, runs/018)
    * - DR-26
      - Release 2.0 plan: the plan said the lead is taken from the paths into the macro's inputs and that hold into them gains. The macro's clock pins do not move, so those paths keep their slack and their hold (0.03 to 0.10 ns at fast, the tightest of the block), and the lead falls on the paths from the capture registers and on the scan hold into them.
      - low
      - The plan and the settings' comment state where the lead is taken from, and the hold margin stays.
      - sign-off ``slack`` (hold at every corner) on the grade
-     - STATUS_26
+     - passed: the plan states where the lead is taken from, and hold holds at every corner in both modes, +0.096 ns at the fast corner (runs/018)
    * - DR-27
      - Release 2.0 plan: the plan quoted synthesis as missing by 0.02 ns, an estimate that starts port paths 1.26 ns before the constraints' input delay. Against the constraints synthesis misses by 0.774 ns on ``sym_valid`` to the load unit, whose logic it built 0.46 ns slower than the 1.0 netlist.
      - low
      - The plan quotes the miss against the constraints and makes ``sym_valid`` to the load unit a class of its own.
      - the grade's class reports at each stage (runs/017)
-     - STATUS_27
+     - passed: the plan quotes -0.774 ns, and ``sym_valid`` to the load unit is reported as its own class at every stage (runs/017)
    * - DR-28
      - Release 2.0 plan: "every port but sym_valid and dec_ready is registered with no logic in front" is false. ``sym_last`` passes five gates to the position counter and ``s_axi_arvalid`` five gates to the read index.
      - low
      - The plan names these inputs with their slack.
      - sign-off ``slack`` on the grade (port paths)
-     - STATUS_28
+     - passed: the plan names the four inputs, and every port path meets sign-off ``slack`` with port skew 0.256 ns (runs/018)
    * - DR-29
      - Release 2.0 plan: the scan pins' budgets are 30% of the period, not nanoseconds as at 115 MHz, so in ``func`` they become 2.143 ns and 4.285 ns outside. The power-grid table also gave Metal4 straps of 3.0 um at 100.8 um where the layout draws 2.2 um at 50.4 um.
      - low
      - The plan states the scan budgets at both grades, and the grid section gives the drawn straps and why its drops are upper bounds.
      - sign-off ``sdc`` (port budgets) and ``ir`` on the grade
-     - STATUS_29
+     - passed: the plan gives both budgets and the drawn straps; sign-off ``sdc`` (21 of 21) and ``ir`` (0.109%) pass (runs/018)

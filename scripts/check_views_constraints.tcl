@@ -144,11 +144,30 @@ if { $partial > 0 } {
   miss "parasitics: $partial drivers are partially annotated"
 }
 
-# Check the constraints for missing delays, clocks and unconstrained endpoints
+# Check the constraints for missing delays, clocks and unconstrained endpoints. A spare flip-flop
+# (spare_*) has its clock tied until an ECO uses it, so its clock pin is noted as unclocked; the
+# count line goes only if every pin that it counts is such a spare.
 set text [captured "check_setup" {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks}]
-set text [string trim $text]
-if { $text ne "" } {
-  set lines [split $text \n]
+set lines {}
+set spare_clocks 0
+set unclocked_count 0
+foreach line [split [string trim $text] \n] {
+  set name [string trim $line]
+  if { [regexp {^spare_[^/]+/CLK$} $name] } {
+    incr spare_clocks
+  } elseif { [regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $name -> count] } {
+    set unclocked_count $count
+  } elseif { $name ne "" } {
+    lappend lines $line
+  }
+}
+if { $spare_clocks > 0 } {
+  note "views constraints: check_setup notes $spare_clocks spare flip-flops with their clock tied"
+}
+if { $unclocked_count != $spare_clocks } {
+  set lines [linsert $lines 0 "Warning: There are $unclocked_count unclocked register/latch pins, $spare_clocks of them spares."]
+}
+if { [llength $lines] > 0 } {
   note "views constraints: check_setup reports [llength $lines] lines"
   foreach line [lrange $lines 0 19] {
     note "  $line"
