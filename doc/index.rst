@@ -12,4 +12,5 @@ flat block on IHP SG13G2 at 115 MHz.
    microarchitecture
    interface
    integration
+   liberty_views
    design_review

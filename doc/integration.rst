@@ -8,7 +8,9 @@ in R0, so that the symbol pins face the demodulator on the west edge and
 the decision pins face the framer on the east edge. The block runs on
 ``core_clk`` (115 MHz) and ``ctl_clk`` (57.5 MHz) from one source, takes
 its supply from the chip's TopMetal2 straps through its own TopMetal1
-straps, and uses no layer above TopMetal1.
+straps, and uses no layer above TopMetal1. Release 2.0 is the same block
+at 140 MHz and 70 MHz in the same abstract (see Release 2.0: 140 MHz
+grade at the end of this chapter).
 
 The figures in this chapter come from the release layout, built and
 signed off with ``make signoff RELEASE=--release`` on commit 3014c60
@@ -494,3 +496,336 @@ flip-flops in release 1.1, three more than in 1.0, and one chain on
 ``core_clk`` has 1,057 in place of 1,056, so all seven core chains have
 1,057. The new flip-flops take their clock from existing leaves of the
 clock trees, so the clock pins' latency is unchanged.
+
+Release 2.0: 140 MHz grade
+--------------------------
+
+Release 2.0 is the release 1.1 function at 140 MHz, for a modem that puts
+the decoder behind a 560 Msps channelizer. ``core_clk`` runs at 7.142 ns
+and ``ctl_clk`` at 14.284 ns, synchronous with aligned rising edges as
+before, and scan shift stays at 25 MHz. The block was built again from
+synthesis in new base layers, so none of its cells or wires are those of
+release 1.0 or 1.1. Its abstract is the release 1.0 abstract: the same
+outline, keep-out, ports, pin shapes, pin order and supply pins, so the
+chip's floorplan serves both grades. Sign-off's ``frozen`` check found 0
+changes to ports, pins, pin order and outline against the release 1.0
+final DEF (runs/018). The layers also carry spare cells, so that a later
+fix can be made in the metal layers alone.
+
+``make grade-layout`` builds the views into ``build/views_140/`` with the
+same files as release 1.0, and ``make grade-views-check`` reads them back
+as the 1.0 views are read back. Everything in the sections above holds
+for the grade but the figures given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change from release 1.0
+   * - LEF
+     - the same size, OVERLAP outline, signal pins and supply pins; the obstructions and the pins' antenna figures follow the new layout
+   * - GDS, netlist, SPEF
+     - a new layout; the netlist holds the release 1.1 function, the 480 spare cells and three antenna diodes
+   * - SDC
+     - ``madrone_tcd_func.sdc`` with the grade's periods; the shift constraints are unchanged
+   * - Liberty
+     - new timing; see Liberty views of the three releases below
+
+Clocks and budgets at 140 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock pins, the relation between the clocks and the 100 ps between
+their pins are as for 115 MHz. The six 512x32 macros read ahead of their
+capture registers: the registers that capture a macro's read data take the
+clock 0.43 to 0.46 ns (single-port) and 0.72 ns (two-port) after the
+macro's clock pin at the slow corner (runs/017), through a second branch
+buffer and added buffers. ``ctl_clk`` passes a chain of 16
+``sg13g2_buf_1`` before its tree, two more than in release 1.0, since the
+``core_clk`` tree is later. The table gives the latency from each clock pin
+to the sinks (``make grade-clock-tree-report``, runs/018).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - sinks
+     - slow, min to max
+     - slow skew
+     - fast, min to max
+     - fast skew
+   * - ``core_clk``
+     - 7,399 flip-flops and clock gates
+     - 1.721 to 2.533 ns
+     - 0.812 ns
+     - 0.717 to 0.997 ns
+     - 0.280 ns
+   * - ``core_clk``
+     - 10 SRAM clock pins
+     - 1.002 to 1.656 ns
+     - 0.653 ns
+     - 0.426 to 0.692 ns
+     - 0.267 ns
+   * - ``ctl_clk``
+     - 135 flip-flops
+     - 2.124 to 2.135 ns
+     - 0.011 ns
+     - 0.887 to 0.898 ns
+     - 0.011 ns
+
+The delay chain takes 1.715 ns at the slow corner and 0.712 ns at the fast
+corner. The mean register arrival of ``ctl_clk`` is 0.015 ns (slow) and
+0.035 ns (fast) later than that of ``core_clk``.
+
+The port budgets are those of the 115 MHz block in nanoseconds, so the
+block's outputs are valid earlier in the shorter cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - your input budget
+     - block output valid after
+     - load
+   * - ``sym_*``
+     - ``core_clk``
+     - 3.8 ns
+     - 3.342 ns
+     - 10 fF
+   * - ``dec_*``
+     - ``core_clk``
+     - 3.3 ns
+     - 3.842 ns
+     - 20 fF
+   * - ``s_axi_*``, ``irq``
+     - ``ctl_clk``
+     - 8.3 ns
+     - 5.984 ns
+     - 20 fF
+   * - ``scan_*``, shift
+     - the chain's clock at 25 MHz
+     - 12 ns
+     - 28 ns
+     - 20 fF
+   * - ``scan_*``, functional
+     - ``core_clk`` (chains 0 to 6), ``ctl_clk`` (chain 7)
+     - 2.143 ns, 4.285 ns
+     - 4.999 ns, 9.999 ns
+     - 20 fF
+
+The scan chains are seven of 1,057 flip-flops on ``core_clk`` and one of
+135 on ``ctl_clk``, as in release 1.1. A frame takes 7,488 ``core_clk``
+cycles, 38.29 Mb/s at 140 MHz (sign-off ``goals``, runs/018).
+
+Reading back and timing the 2.0 views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-views-check`` reads the 2.0 views back as ``make
+views-check`` reads the 1.0 views, against sign-off of the grade
+(runs/018). Every part passed at every corner in both modes. Every clock
+pair's worst setup and hold on the views agrees with sign-off within
+0.036 ns, the largest difference being ``core_clk`` setup at the slow
+corner (+0.079 ns on the views against +0.115 ns), and the fast
+``core_clk`` to ``ctl_clk`` hold reads +0.249 ns on both. The timer lists
+the 40 spare flip-flops' clock pins as unclocked; the read-back notes them
+and fails on any other unclocked pin.
+
+The 2.0 Liberty views differ from the 1.0 and 1.1 views at every port
+group, so time your interface again against them. ``liberty_views.rst``
+compares the three releases' views at each corner and explains every 2.0
+arc that is worse than in 1.0 by more than 50 ps. In short, the ``dec_*``
+and ``sym_ready`` outputs are valid up to 0.49 ns later (hold repair put a
+larger delay cell on each), and the ``ctl_clk`` port registers see the
+clock about 0.19 ns later at the slow corner.
+
+Spare cells
+~~~~~~~~~~~
+
+The release 2.0 layout carries 40 clusters of spare cells, so that a later
+fix can be made by changing metal and via layers alone. They stand on a
+grid of eight columns and five rows over the standard-cell area, each
+moved to the nearest free row span clear of the bit-slice columns, the
+macros and their channels and the keep-out, and at least 120 um from
+every other cluster. Each cluster is one row of twelve abutted cells,
+48.96 um wide and 3.78 um tall, placed and fixed before global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - name
+     - master
+   * - two-input NAND
+     - ``CLUSTER_nand2``
+     - ``sg13g2_nand2_2``
+   * - two-input NOR
+     - ``CLUSTER_nor2``
+     - ``sg13g2_nor2_2``
+   * - inverters
+     - ``CLUSTER_inv0``, ``CLUSTER_inv1``
+     - ``sg13g2_inv_2``
+   * - buffers
+     - ``CLUSTER_buf0``, ``CLUSTER_buf1``
+     - ``sg13g2_buf_4``
+   * - two-input multiplexer
+     - ``CLUSTER_mux2``
+     - ``sg13g2_mux2_2``
+   * - AND-OR
+     - ``CLUSTER_a21o``
+     - ``sg13g2_a21o_2``
+   * - scan flip-flop with reset
+     - ``CLUSTER_flop``
+     - ``sg13g2_sdfrbpq_1``
+   * - tie-low cells
+     - ``CLUSTER_tie0`` to ``CLUSTER_tie2``
+     - ``sg13g2_tielo``
+
+Every input of a spare cell, the flip-flop's clock, reset and scan inputs
+included, is tied low through the cluster's own tie cells (eight inputs a
+tie cell), and every output is open. The flow marks the gates and tie cells
+``dont_touch``, so that no repair of the block sizes or removes them. A
+DEF does not carry that mark, so a flow that reads the block's DEF must
+set it again. The spare flip-flops lie on no scan chain and no clock tree. To use
+one, connect its clock to a leaf of the ``core_clk`` or ``ctl_clk`` tree,
+its reset to the domain's synchronized reset, and its ``SCE`` to
+``scan_en``. A flip-flop added this way is not on a scan chain until the
+fix also threads it into one.
+
+.. image:: images/release_2_0_spares.png
+   :width: 600
+   :alt: release 2.0 layout with the spare clusters marked in red
+
+The clusters are at these positions, the lower left corner of the
+cluster's first cell in block coordinates (``make grade-spares``, which
+also checks on the final DEF that every cluster is complete, tied, open
+and in place):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - x (um)
+     - y (um)
+     - cluster
+     - x (um)
+     - y (um)
+   * - ``spare_c0_r0``
+     - 436.80
+     - 264.60
+     - ``spare_c4_r2``
+     - 1,122.72
+     - 680.40
+   * - ``spare_c1_r0``
+     - 436.80
+     - 143.64
+     - ``spare_c5_r2``
+     - 1,286.40
+     - 680.40
+   * - ``spare_c2_r0``
+     - 617.28
+     - 143.64
+     - ``spare_c6_r2``
+     - 1,507.68
+     - 971.46
+   * - ``spare_c3_r0``
+     - 869.76
+     - 143.64
+     - ``spare_c7_r2``
+     - 1,760.64
+     - 971.46
+   * - ``spare_c4_r0``
+     - 1,122.72
+     - 143.64
+     - ``spare_c0_r3``
+     - 111.84
+     - 850.50
+   * - ``spare_c5_r0``
+     - 1,375.20
+     - 143.64
+     - ``spare_c1_r3``
+     - 436.80
+     - 948.78
+   * - ``spare_c6_r0``
+     - 1,627.68
+     - 143.64
+     - ``spare_c2_r3``
+     - 617.28
+     - 948.78
+   * - ``spare_c7_r0``
+     - 1,880.64
+     - 143.64
+     - ``spare_c3_r3``
+     - 869.76
+     - 801.36
+   * - ``spare_c0_r1``
+     - 111.84
+     - 506.52
+     - ``spare_c4_r3``
+     - 1,122.72
+     - 801.36
+   * - ``spare_c1_r1``
+     - 436.80
+     - 412.02
+     - ``spare_c5_r3``
+     - 1,375.20
+     - 971.46
+   * - ``spare_c2_r1``
+     - 617.28
+     - 412.02
+     - ``spare_c6_r3``
+     - 1,627.68
+     - 971.46
+   * - ``spare_c3_r1``
+     - 869.76
+     - 559.44
+     - ``spare_c7_r3``
+     - 1,880.64
+     - 971.46
+   * - ``spare_c4_r1``
+     - 1,122.72
+     - 559.44
+     - ``spare_c0_r4``
+     - 436.80
+     - 1,096.20
+   * - ``spare_c5_r1``
+     - 1,375.20
+     - 385.56
+     - ``spare_c1_r4``
+     - 436.80
+     - 1,217.16
+   * - ``spare_c6_r1``
+     - 1,627.68
+     - 385.56
+     - ``spare_c2_r4``
+     - 617.28
+     - 1,217.16
+   * - ``spare_c7_r1``
+     - 1,880.64
+     - 385.56
+     - ``spare_c3_r4``
+     - 869.76
+     - 1,217.16
+   * - ``spare_c0_r2``
+     - 111.84
+     - 680.40
+     - ``spare_c4_r4``
+     - 1,122.72
+     - 1,217.16
+   * - ``spare_c1_r2``
+     - 364.80
+     - 680.40
+     - ``spare_c5_r4``
+     - 1,375.20
+     - 1,217.16
+   * - ``spare_c2_r2``
+     - 617.28
+     - 680.40
+     - ``spare_c6_r4``
+     - 1,627.68
+     - 1,217.16
+   * - ``spare_c3_r2``
+     - 869.76
+     - 680.40
+     - ``spare_c7_r4``
+     - 1,841.28
+     - 1,084.86

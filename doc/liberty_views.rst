@@ -1,0 +1,233 @@
+Liberty views of releases 1.0, 1.1 and 2.0
+==========================================
+
+Release 2.0 is the release 1.1 function rebuilt from synthesis at 140 MHz,
+with the pins of release 1.0. A chip that has timed its interface against
+the 1.0 or 1.1 Liberty views must time it again against the 2.0 views. This
+chapter gives the worst arc of each port group and the clocks' minimum
+periods in the three releases at each corner, and explains every 2.0 arc
+that is worse than the 1.0 arc by more than 50 ps.
+
+The tables are written by ``make liberty-tables``
+(``scripts/compare_liberty.py``), which reads the slow, typical and fast
+views of ``build/views``, ``build/views_1_1`` and ``build/views_140`` and
+writes ``build/liberty_tables/CORNER.txt`` and ``.rst``. Each figure is
+given at two points of the arc's table: the smallest index (zero transition,
+no external load) and a reference point of 0.174 ns transition and 20 fF of
+load. The causes were found with ``make port-paths``
+(``scripts/port_paths.tcl``), which times every port path and the ctl_clk
+register paths of the three final layouts in one timer session per release
+and corner, with the corner's cell and SRAM libraries, the final netlist,
+the view's SPEF and the func constraints, and writes
+``build/port_paths/RELEASE_CORNER.log``. The figures below are from both
+targets on the layouts of the release 2.0 sign-off (runs/018), at the slow
+corner unless a row names another.
+
+Port groups at the slow corner
+------------------------------
+
+The worst value of each figure in the group, at the smallest index. For a
+late figure the worst is the largest, for an early figure the smallest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - figure
+     - 1.0 (ns)
+     - 1.1 (ns)
+     - 2.0 (ns)
+     - worst pin in 2.0
+   * - ``sym_*``
+     - clock to output, late
+     - 2.379
+     - 2.380
+     - 2.866
+     - ``sym_ready``
+   * - ``sym_*``
+     - setup
+     - 0.785
+     - 0.776
+     - 0.696
+     - ``sym_valid``
+   * - ``sym_*``
+     - hold
+     - 1.266
+     - 1.266
+     - 1.332
+     - ``sym_last``
+   * - ``dec_*``
+     - clock to output, late
+     - 2.494
+     - 2.494
+     - 2.922
+     - ``dec_last``
+   * - ``dec_*``
+     - setup
+     - 0.606
+     - 0.606
+     - -0.051
+     - ``dec_ready``
+   * - ``dec_*``
+     - hold
+     - 1.295
+     - 1.308
+     - 1.386
+     - ``dec_ready``
+   * - ``s_axi_*``, ``irq``
+     - clock to output, late
+     - 2.672
+     - 2.677
+     - 2.809
+     - ``s_axi_rdata[12]``
+   * - ``s_axi_*``, ``irq``
+     - setup
+     - -0.262
+     - -0.267
+     - -0.472
+     - ``s_axi_wvalid``
+   * - ``s_axi_*``, ``irq``
+     - hold
+     - 1.391
+     - 1.392
+     - 1.551
+     - ``s_axi_wdata[8]``
+   * - ``scan_*``
+     - clock to output, late
+     - 3.487
+     - 3.488
+     - 3.562
+     - ``scan_out[7]``
+   * - ``scan_*``
+     - setup
+     - -0.607
+     - -0.607
+     - -0.836
+     - ``scan_in[7]``
+   * - ``scan_*``
+     - hold
+     - 1.317
+     - 1.317
+     - 1.374
+     - ``scan_in[2]``
+
+Setup figures fall in 2.0 because the capture registers see the clock later
+(see below). The typical and fast tables and the early clock-to-output
+figures are in ``build/liberty_tables``. At the typical corner 137 arcs and
+at the fast corner 100 arcs are worse in 2.0 by more than 50 ps, all of
+them of the causes below.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - corner
+     - 1.0 (ns)
+     - 1.1 (ns)
+     - 2.0 (ns)
+   * - ``core_clk`` minimum period
+     - slow
+     - 7.517
+     - 7.516
+     - 7.062
+   * - ``core_clk`` clock tree latency, late
+     - slow
+     - 1.935
+     - 1.935
+     - 2.353
+   * - ``ctl_clk`` clock tree latency, late
+     - slow
+     - 1.840
+     - 1.847
+     - 2.006
+   * - ``ctl_clk`` minimum period
+     - slow
+     - 3.482
+     - 6.013
+     - 4.329
+   * - ``ctl_clk`` minimum period
+     - typical
+     - 2.179
+     - 3.542
+     - 2.679
+   * - ``ctl_clk`` minimum period
+     - fast
+     - 1.485
+     - 2.221
+     - 1.820
+
+The ``ctl_clk`` minimum period is the block's longest ctl_clk
+register-to-register path. In every release and corner that path starts at
+the reset synchronizer output ``u_ctl_reset.stage2_reg``, passes the
+synchronizer's bypass multiplexer and the read-data multiplexer, and ends at
+a ``u_registers.s_axi_rdata`` register. In release 1.0 it arrives at
+4.951 ns at the slow corner. The release 1.1 ECO routed it through six new
+gates (``eco_28338`` to ``eco_28391``, 0.3 to 1.0 ns each) to 7.340 ns. In
+release 2.0 it was synthesized again and ends at ``s_axi_rdata[1]`` through
+the hold cell ``hold19116`` (``sg13g2_dlygate4sd3_1``, 0.663 ns) at
+6.002 ns, with the clock about 0.2 ns later. The timer's
+``report_clock_min_period`` on the same layouts reads 0.05 to 0.13 ns more
+than the views (3.59, 6.11 and 4.46 ns at slow), because the view sessions
+read the flow's libraries and constraints without driving cells. The
+minimum period limits neither grade, whose ``ctl_clk`` periods are 17.39
+and 14.284 ns.
+
+Arcs worse than release 1.0
+---------------------------
+
+At the slow corner 154 arcs of 2.0 are worse than in 1.0 by more than
+50 ps, the ``ctl_clk`` minimum period included. Each has one of four causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs (slow corner)
+     - worse by
+     - cause
+     - evidence (``make port-paths``, 1.0 to 2.0)
+   * - clock to output, late, of ``sym_ready``, ``dec_valid``, ``dec_last`` and ``dec_data[15:0]`` (19 arcs)
+     - 0.331 to 0.489 ns
+     - every one of these port paths passes an ``sg13g2_dlygate4sd3_1`` of 0.72 to 0.79 ns that hold repair added, where 1.0 has an ``sg13g2_buf_1`` or a smaller delay cell of 0.22 to 0.45 ns
+     - ``sym_ready``: ``sg13g2_buf_1`` of 0.221 ns replaced by ``output9353`` of 0.783 ns, data 0.765 to 1.276 ns, clock at the register 1.854 to 1.888 ns. The other 18: data +0.373 to +0.527 ns, clock -0.001 to +0.066 ns
+   * - clock to output of ``s_axi_*``, ``irq`` and ``scan_out[7]`` (42 arcs), hold of the AXI inputs and ``scan_in[7]`` (50 arcs)
+     - 0.054 to 0.382 ns
+     - ``ctl_clk`` reaches the port registers about 0.19 ns later, since its delay chain has 16 ``sg13g2_buf_1`` stages in place of 14 to follow the later ``core_clk`` tree (mean register arrival 1.811 to 2.012 ns for ``core_clk``, 1.861 to 2.025 ns for ``ctl_clk``)
+     - clock +0.184 to +0.199 ns, data -0.218 to +0.165 ns. Largest: ``s_axi_arvalid`` hold 1.140 to 1.515 ns (clock +0.195 ns, shortest path 0.579 to 0.361 ns in the new logic) and ``s_axi_rdata[12]`` 2.479 to 2.809 ns (clock +0.196 ns, register now ``sg13g2_sdfrbpq_2``)
+   * - scan ports of chains 0 to 6 (12 arcs)
+     - 0.071 to 0.518 ns
+     - the chains were stitched again in the new placement, so each port meets another first or last flip-flop
+     - ``scan_out[0]`` early 3.173 to 2.673 ns: last flip-flop ``u_engine0.u_nii_ram.read_data[14]`` became ``read_data[11]``, clock to Q 1.047 to 0.595 ns. ``scan_in[2]`` hold 1.072 to 1.374 ns: clock +0.129 ns, port buffer 0.329 to 0.239 ns
+   * - hold of ``sym_data``, ``sym_last`` and ``dec_ready`` (30 arcs)
+     - 0.052 to 0.324 ns
+     - shorter hold delay between the port and the capture register, and a capture clock up to 0.08 ns later
+     - ``sym_last``: ``sg13g2_buf_2`` of 0.402 ns became 0.162 + 0.122 ns, data 0.463 to 0.285 ns. ``sym_data``: hold cells of about 0.26 ns became 0.18 to 0.20 ns, clock +0.020 to +0.081 ns
+
+At the typical and fast corners the same arcs are listed, with smaller
+changes of the same causes (typical: ``ctl_clk`` +0.113 to +0.129 ns at the
+registers, delay cells +0.235 to +0.328 ns; fast: +0.074 to +0.090 ns and
++0.163 to +0.223 ns).
+
+The delay cells on the ``core_clk`` outputs are more than the constraints
+need. At the fast corner these 19 outputs keep 0.339 to 0.377 ns of hold
+slack in 2.0 against 0.198 to 0.245 ns in 1.0, and their setup budget
+keeps its margin (sign-off ``slack``, runs/018). Why the repair chose
+these cells was not traced.
+
+Limits of this comparison
+-------------------------
+
+- The early clock-to-output groups of all three releases lie only 3 to
+  27 ps below the late ones, while the timer gives 0.30 to 0.42 ns between
+  the latest and earliest path at the slow corner (0.14 to 0.19 ns at fast)
+  for ``sym_ready``, ``dec_last``, ``s_axi_rdata[12]`` and ``irq``. A hold
+  check of your logic against the views' early figures is then optimistic
+  by up to that amount. Time the interface's hold with margin, or flat.
+- Arcs that are faster in 2.0, arcs worse by 50 ps or less and the shift
+  mode were not examined.
+- ``scripts/compare_liberty.py`` fails on a view whose pins differ from the
+  first view's and on an arc missing from any view. It was seen to fail on a
+  truncated, an empty and a missing file, a view cut after 21 pins and a view
+  without the ``ctl_clk`` minimum period (runs/018).
