@@ -23,11 +23,15 @@ the view's SPEF and the func constraints, and writes
 targets on the layouts of the release 2.0 sign-off (runs/018), at the slow
 corner unless a row names another.
 
-Port groups at the slow corner
-------------------------------
+Port groups
+-----------
 
 The worst value of each figure in the group, at the smallest index. For a
 late figure the worst is the largest, for an early figure the smallest.
+The reset pins feed their synchronizers, so their figure is a setup check.
+
+Slow corner
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +47,12 @@ late figure the worst is the largest, for an early figure the smallest.
      - 2.379
      - 2.380
      - 2.866
+     - ``sym_ready``
+   * - ``sym_*``
+     - clock to output, early
+     - 2.364
+     - 2.365
+     - 2.841
      - ``sym_ready``
    * - ``sym_*``
      - setup
@@ -63,6 +73,12 @@ late figure the worst is the largest, for an early figure the smallest.
      - 2.922
      - ``dec_last``
    * - ``dec_*``
+     - clock to output, early
+     - 2.364
+     - 2.365
+     - 2.784
+     - ``dec_data[8]``
+   * - ``dec_*``
      - setup
      - 0.606
      - 0.606
@@ -80,6 +96,12 @@ late figure the worst is the largest, for an early figure the smallest.
      - 2.677
      - 2.809
      - ``s_axi_rdata[12]``
+   * - ``s_axi_*``, ``irq``
+     - clock to output, early
+     - 2.306
+     - 2.306
+     - 2.476
+     - ``s_axi_rdata[16]``
    * - ``s_axi_*``, ``irq``
      - setup
      - -0.262
@@ -99,6 +121,12 @@ late figure the worst is the largest, for an early figure the smallest.
      - 3.562
      - ``scan_out[7]``
    * - ``scan_*``
+     - clock to output, early
+     - 2.618
+     - 2.618
+     - 2.571
+     - ``scan_out[5]``
+   * - ``scan_*``
      - setup
      - -0.607
      - -0.607
@@ -110,12 +138,246 @@ late figure the worst is the largest, for an early figure the smallest.
      - 1.317
      - 1.374
      - ``scan_in[2]``
+   * - ``core_rst_n``, ``ctl_rst_n``
+     - setup
+     - 0.399
+     - 0.398
+     - -0.926
+     - ``core_rst_n``
+
+Typical corner
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - figure
+     - 1.0 (ns)
+     - 1.1 (ns)
+     - 2.0 (ns)
+     - worst pin in 2.0
+   * - ``sym_*``
+     - clock to output, late
+     - 1.493
+     - 1.493
+     - 1.789
+     - ``sym_ready``
+   * - ``sym_*``
+     - clock to output, early
+     - 1.489
+     - 1.489
+     - 1.775
+     - ``sym_ready``
+   * - ``sym_*``
+     - setup
+     - 0.476
+     - 0.471
+     - 0.417
+     - ``sym_valid``
+   * - ``sym_*``
+     - hold
+     - 0.804
+     - 0.804
+     - 0.841
+     - ``sym_last``
+   * - ``dec_*``
+     - clock to output, late
+     - 1.558
+     - 1.559
+     - 1.805
+     - ``dec_last``
+   * - ``dec_*``
+     - clock to output, early
+     - 1.477
+     - 1.478
+     - 1.729
+     - ``dec_data[8]``
+   * - ``dec_*``
+     - setup
+     - 0.319
+     - 0.319
+     - -0.045
+     - ``dec_ready``
+   * - ``dec_*``
+     - hold
+     - 0.811
+     - 0.818
+     - 0.851
+     - ``dec_ready``
+   * - ``s_axi_*``, ``irq``
+     - clock to output, late
+     - 1.653
+     - 1.664
+     - 1.743
+     - ``s_axi_rdata[12]``
+   * - ``s_axi_*``, ``irq``
+     - clock to output, early
+     - 1.440
+     - 1.440
+     - 1.548
+     - ``s_axi_rdata[16]``
+   * - ``s_axi_*``, ``irq``
+     - setup
+     - -0.199
+     - -0.203
+     - -0.307
+     - ``s_axi_wvalid``
+   * - ``s_axi_*``, ``irq``
+     - hold
+     - 0.879
+     - 0.879
+     - 0.977
+     - ``s_axi_wdata[8]``
+   * - ``scan_*``
+     - clock to output, late
+     - 2.141
+     - 2.142
+     - 2.193
+     - ``scan_out[7]``
+   * - ``scan_*``
+     - clock to output, early
+     - 1.642
+     - 1.642
+     - 1.589
+     - ``scan_out[5]``
+   * - ``scan_*``
+     - setup
+     - -0.426
+     - -0.426
+     - -0.571
+     - ``scan_in[7]``
+   * - ``scan_*``
+     - hold
+     - 0.840
+     - 0.840
+     - 0.876
+     - ``scan_in[3]``
+   * - ``core_rst_n``, ``ctl_rst_n``
+     - setup
+     - 0.204
+     - 0.204
+     - -0.592
+     - ``core_rst_n``
+
+Fast corner
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - figure
+     - 1.0 (ns)
+     - 1.1 (ns)
+     - 2.0 (ns)
+     - worst pin in 2.0
+   * - ``sym_*``
+     - clock to output, late
+     - 0.994
+     - 0.994
+     - 1.187
+     - ``sym_ready``
+   * - ``sym_*``
+     - clock to output, early
+     - 0.989
+     - 0.989
+     - 1.183
+     - ``sym_ready``
+   * - ``sym_*``
+     - setup
+     - 0.294
+     - 0.291
+     - 0.272
+     - ``sym_valid``
+   * - ``sym_*``
+     - hold
+     - 0.537
+     - 0.537
+     - 0.569
+     - ``sym_last``
+   * - ``dec_*``
+     - clock to output, late
+     - 1.029
+     - 1.029
+     - 1.183
+     - ``dec_last``
+   * - ``dec_*``
+     - clock to output, early
+     - 0.975
+     - 0.975
+     - 1.142
+     - ``dec_data[14]``
+   * - ``dec_*``
+     - setup
+     - 0.174
+     - 0.174
+     - -0.035
+     - ``dec_ready``
+   * - ``dec_*``
+     - hold
+     - 0.544
+     - 0.548
+     - 0.556
+     - ``dec_ready``
+   * - ``s_axi_*``, ``irq``
+     - clock to output, late
+     - 1.091
+     - 1.098
+     - 1.155
+     - ``s_axi_rdata[12]``
+   * - ``s_axi_*``, ``irq``
+     - clock to output, early
+     - 0.963
+     - 0.963
+     - 1.037
+     - ``s_axi_rdata[16]``
+   * - ``s_axi_*``, ``irq``
+     - setup
+     - -0.142
+     - -0.144
+     - -0.227
+     - ``s_axi_wvalid``
+   * - ``s_axi_*``, ``irq``
+     - hold
+     - 0.596
+     - 0.598
+     - 0.654
+     - ``s_axi_wdata[8]``
+   * - ``scan_*``
+     - clock to output, late
+     - 1.397
+     - 1.398
+     - 1.437
+     - ``scan_out[7]``
+   * - ``scan_*``
+     - clock to output, early
+     - 1.094
+     - 1.094
+     - 1.028
+     - ``scan_out[5]``
+   * - ``scan_*``
+     - setup
+     - -0.331
+     - -0.332
+     - -0.403
+     - ``scan_in[4]``
+   * - ``scan_*``
+     - hold
+     - 0.569
+     - 0.569
+     - 0.588
+     - ``scan_in[3]``
+   * - ``core_rst_n``, ``ctl_rst_n``
+     - setup
+     - 0.117
+     - 0.117
+     - -0.410
+     - ``core_rst_n``
 
 Setup figures fall in 2.0 because the capture registers see the clock later
-(see below). The typical and fast tables and the early clock-to-output
-figures are in ``build/liberty_tables``. At the typical corner 137 arcs and
-at the fast corner 100 arcs are worse in 2.0 by more than 50 ps, all of
-them of the causes below.
+(see below). At the typical corner 137 arcs and at the fast corner 100 arcs
+are worse in 2.0 by more than 50 ps, all of them of the causes below.
 
 Clocks
 ------
