@@ -1238,8 +1238,10 @@ to a copy in ``build/grade_140/src``. The layout runs as the flow variants
 of the routed database), with ``flow/config_140.mk``, which reads
 ``flow/config.mk`` and sets only what differs. The shared scripts take the
 new settings only where these are set, so the release 1.0 and 1.1
-databases rebuild unchanged. The sign-off configuration is
-``signoff/madrone_tcd_140.toml``. Its ``[frozen]`` table starts from the
+databases rebuild unchanged. The floorplan copies every signal pin of the release 1.0 final DEF, shape
+for shape, and fixes it, since the flow places unfixed pins again by
+connectivity after the first global placement. The sign-off configuration
+is ``signoff/madrone_tcd_140.toml``. Its ``[frozen]`` table starts from the
 release 1.0 final DEF and keeps the ports, pin shapes, pin order and
 outline.
 
