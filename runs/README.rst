@@ -162,3 +162,21 @@ otherwise; an empty cell was not measured in that run.
      - 0
      - 0 (main rules)
      - 815,749 (1.1)
+   * - `017 <017_grade_140_closure.rst>`_
+     - 1de622f to 4bad626
+     - 140 MHz grade, synthesis to the routed repair, five layouts
+     - +0.103 (flow's extraction)
+     - 0
+     - +0.105
+     - 0
+     -
+     -
+   * - `018 <018_release_2_0_signoff.rst>`_
+     - a7efd87
+     - whole sign-off of the 140 MHz grade (ordinary run), then of releases 1.0, 1.1 and 2.0 with the release bars, PASS for all three
+     - +0.115 (2.0)
+     - 0
+     - +0.096 (2.0)
+     - 0
+     - 0 (main and extra rules)
+     - 839,196 (2.0)
