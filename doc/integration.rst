@@ -42,7 +42,7 @@ does (see Reading the views back).
      - size, outline as OVERLAP shapes, signal pins, TopMetal1 supply pins and obstructions on Metal1 to TopMetal1, none over the keep-out
    * - Liberty
      - ``madrone_tcd_slow.lib``, ``madrone_tcd_typ.lib``, ``madrone_tcd_fast.lib``
-     - timing at the ports at the slow (1.08 V, 125 C), typical and fast corners, each written in a session of its own
+     - timing at the ports at the slow (1.08 V, 125 C), typical and fast corners, each written in a session of its own, with the block's on-chip variation in every arc
    * - netlist
      - ``madrone_tcd.v``
      - the final netlist with the stitched scan chains
@@ -101,6 +101,10 @@ least 4.6 ns of slack on them. Both pins are asynchronous and
 synchronized inside the block (see Resets), so the chip needs no setup
 arc on them, only a clean edge.
 
+The Liberty read-back now leaves the block's arcs without derate and
+judges every port on its own. Its results on the views with the block's
+derates are given in On-chip variation in the Liberty views.
+
 Corners
 -------
 
@@ -138,6 +142,218 @@ at -55 C, and nothing in the kit shows how they move between -55 C and
 data input (``u_symbol_ram_natural1``, 26 ps of slack, runs/013), so use
 the same pairing at the chip's fast corner and keep that path in mind if
 your own corner differs.
+
+On-chip variation in the Liberty views
+--------------------------------------
+
+Each corner's Liberty view holds the block's own on-chip variation, the
+early derate of 0.95 and the late derate of 1.05 that its constraints set
+on cells and nets. The model writer puts them into the setup and hold
+arcs of the inputs, which it times with late data against an early clock
+and with early data against a late clock. It leaves them out of the
+clock-to-output and clock tree arcs, so ``flow/scripts/view_derates.py``
+scales those arcs after the model is written, by the factors that the
+constraints gave ``set_timing_derate`` in the same session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - Liberty group
+     - content
+   * - clock to output, late
+     - ``rising_edge`` from the clock pin
+     - the latest path from the clock pin through the tree and the launching register to the output, times 1.05
+   * - clock to output, early
+     - ``rising_edge`` from the clock pin, with ``sdf_cond : "1'b1"``
+     - the earliest such path, times 0.95
+   * - input setup and hold
+     - ``setup_rising``, ``hold_rising``
+     - the check at the capture register, late data against an early clock for setup and early data against a late clock for hold
+   * - clock tree latency
+     - ``max_clock_tree_path``, ``min_clock_tree_path`` on each clock pin
+     - the block's latest and earliest clock latency as the model writer gives it, times 1.05 and 0.95
+
+The script checks each derated clock-to-output arc, at an ideal clock
+edge and no external load, against the latest and earliest path that the
+same session times to that output, so an output launched by several
+registers is checked against the earliest of them. It stops on a
+difference over 10 ps. It also stops on a derate that one factor for each
+side cannot carry: a derate on some objects, edges or paths only,
+different factors for cells and nets, or a derate of the checks. In
+``make views`` of the three releases on this working tree on top of
+commit 6a1c2c7, every output was launched by one register, and the
+largest difference was 2.8 ps (``dec_data[14]`` at the slow corner of
+release 2.0).
+
+Reading the views in your timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Your timer reads the two clock-to-output groups of an output as parallel
+arcs between the same pins. A max (setup) analysis propagates the larger
+arrival, which the late arc gives, and a min (hold) analysis the smaller,
+which the early arc gives. OpenSTA reads each group as an arc of its own
+and picks them this way. The ``sdf_cond`` stands without a ``when``, so
+it names the arc for SDF annotation only and makes it no conditional arc.
+A typical sign-off timer also times every unconditional arc and takes the
+worst one for each analysis.
+
+The view already holds the block's variation, so you must not derate the
+block instance again. Keep your derates on your own cells and nets, and
+set those of the block instance to 1.0, for example in OpenSTA, where
+``u_decoder`` stands for your instance of the block and an instance
+derate takes precedence over a global one::
+
+  set_timing_derate -early -cell_delay 1.0 [get_cells u_decoder]
+  set_timing_derate -late -cell_delay 1.0 [get_cells u_decoder]
+  set_timing_derate -early -cell_check 1.0 [get_cells u_decoder]
+  set_timing_derate -late -cell_check 1.0 [get_cells u_decoder]
+
+A block derated a second time reads each clock-to-output 5% later on the
+late side and 5% earlier on the early side, 0.12 to 0.18 ns at the slow
+corner, which costs setup and hold margin for nothing. If you time with
+ideal clocks, OpenSTA takes the block's clock tree latency out of its
+clock-to-output arcs. Both carry the same derate, so the remainder holds
+it too.
+
+Views issued with releases 1.0, 1.1 and 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views issued with releases 1.0, 1.1 and 2.0 are superseded.
+Their clock-to-output and clock tree arcs held no derate. Each early
+clock-to-output lay only 3 to 27 ps below the late one, while the flat
+timing puts the earliest path of a port group 0.30 to 0.42 ns below the
+latest at the slow corner (runs/018). A hold check of your logic against
+their early figures is optimistic by 5% of the block's clock-to-output,
+and a setup check against their late figures by the same amount. Their
+read-back passed because its stand-in top put the hand-off constraints'
+derates on the block's arcs as well.
+
+The views were built again from the three release databases with the
+derates. The model writer gives the same file as for the issued views,
+and only the clock-to-output and clock tree arcs change.
+The setup and hold arcs, the minimum periods and the pulse widths are
+unchanged. The table gives how far the early clock-to-output of each port
+group moved, as the smallest of the group at the smallest table index
+(no transition at the clock pin, no external load), with the new figure
+in parentheses. The late figures rose by about the same amounts (+0.119
+to +0.178 ns at the slow corner, +0.050 to +0.072 ns at the fast corner),
+and the clock tree latencies moved by 5% as well.
+
+.. list-table:: Early clock-to-output, views as issued to views with the derates (ns)
+   :header-rows: 1
+
+   * - release
+     - corner
+     - ``sym_ready``
+     - ``dec_*``
+     - ``s_axi_*``, ``irq``
+     - ``scan_out``
+   * - 1.0
+     - slow
+     - -0.118 (2.246)
+     - -0.118 (2.246)
+     - -0.115 (2.190)
+     - -0.131 (2.487)
+   * - 1.0
+     - typical
+     - -0.074 (1.414)
+     - -0.074 (1.403)
+     - -0.072 (1.368)
+     - -0.082 (1.560)
+   * - 1.0
+     - fast
+     - -0.049 (0.939)
+     - -0.049 (0.927)
+     - -0.048 (0.915)
+     - -0.055 (1.040)
+   * - 1.1
+     - slow
+     - -0.118 (2.247)
+     - -0.118 (2.247)
+     - -0.115 (2.191)
+     - -0.131 (2.487)
+   * - 1.1
+     - typical
+     - -0.074 (1.414)
+     - -0.074 (1.404)
+     - -0.072 (1.368)
+     - -0.082 (1.560)
+   * - 1.1
+     - fast
+     - -0.049 (0.939)
+     - -0.049 (0.927)
+     - -0.048 (0.915)
+     - -0.055 (1.040)
+   * - 2.0
+     - slow
+     - -0.142 (2.699)
+     - -0.139 (2.644)
+     - -0.124 (2.352)
+     - -0.129 (2.442)
+   * - 2.0
+     - typical
+     - -0.089 (1.686)
+     - -0.086 (1.642)
+     - -0.077 (1.470)
+     - -0.079 (1.509)
+   * - 2.0
+     - fast
+     - -0.059 (1.124)
+     - -0.057 (1.085)
+     - -0.052 (0.985)
+     - -0.051 (0.977)
+
+Every figure of the table comes from ``make views`` with a views folder
+of its own under ``build/`` for each release, on this working tree on top
+of commit 6a1c2c7, compared by ``scripts/compare_liberty.py`` with the
+views that the release 2.0 sign-off built for the three releases
+(runs/018).
+
+``make views-check-timing`` now leaves the block's arcs without derate in
+its stand-in top, so that the chip's derates stay on the driving cells,
+and judges the setup, hold and clock-to-output (late and early) of every
+port against the flat timing, with a FAIL line for each port over its
+bound of 2% of its clock's period. On this working tree on top of commit
+6a1c2c7, against sign-off runs of their layouts (``--only slack`` for
+1.0 and 1.1, the release 2.0 sign-off run for the grade), the results
+were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - slow
+     - typical
+     - fast
+   * - 1.0, with the derates
+     - pass, largest difference 0.040 ns
+     - pass, 0.025 ns
+     - pass, 0.016 ns
+   * - 1.1, with the derates
+     - pass, 0.040 ns
+     - pass, 0.025 ns
+     - pass, 0.016 ns
+   * - 2.0, with the derates
+     - pass, 0.037 ns
+     - pass, 0.022 ns
+     - pass, 0.015 ns
+   * - 2.0 as issued
+     - FAIL, 69 misses on 25 ports
+     - pass, 0.121 ns
+     - pass, 0.080 ns
+
+The largest difference on the rebuilt views is the hold of
+``s_axi_awvalid`` in every case, and no clock-to-output differs by more
+than 6 ps. On the 2.0 views as issued, the read-back failed at the slow
+corner on every ``core_clk`` output but ``scan_out[5]``, for example ``dec_last clock_to_output_min: the view gives 3.0765 ns, the
+flat timing 2.9215 ns (flat), difference 0.1550, bound 0.1428``. At the
+typical and fast corners, and on the ``ctl_clk`` outputs, the missing
+derate lies within the bound. The 1.0 and 1.1 views as issued also pass
+this read-back at every corner (largest difference 0.207 ns, under the
+bound of 0.348 ns at ``scan_out[7]``), since 5% of their clock-to-output
+is less than 2% of their clock periods. The 10 ps check of
+``view_derates.py`` is what holds the derates in the views.
 
 Clocks
 ------
@@ -200,8 +416,9 @@ The delay chain takes 1.479 ns at the slow corner and 0.618 ns at the fast
 corner. The mean register arrival of ``ctl_clk`` is 0.100 ns (slow) and
 0.064 ns (fast) later than that of ``core_clk``, which the block's own
 timing of the paths between the clocks includes. The Liberty views give
-the same insertion delay as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of each clock pin. On sign-off's own
+the same insertion delay, with the block's derates, as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock
+pin. On sign-off's own
 extraction the same script reads the register latencies about 5% later
 (1.902 ns mean at slow against 1.845 ns) and the difference between the
 clocks smaller (0.036 ns at slow); the hand-off parasitics come from the
@@ -629,6 +846,10 @@ corner (+0.079 ns on the views against +0.115 ns), and the fast
 ``core_clk`` to ``ctl_clk`` hold reads +0.249 ns on both. The timer lists
 the 40 spare flip-flops' clock pins as unclocked; the read-back notes them
 and fails on any other unclocked pin.
+
+The Liberty views issued with release 2.0 lack the block's derates on
+their clock-to-output arcs and are superseded (see Views issued with
+releases 1.0, 1.1 and 2.0).
 
 The 2.0 Liberty views differ from the 1.0 and 1.1 views at every port
 group, so time your interface again against them. ``liberty_views.rst``

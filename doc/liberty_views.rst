@@ -11,7 +11,9 @@ that is worse than the 1.0 arc by more than 50 ps.
 The tables are written by ``make liberty-tables``
 (``scripts/compare_liberty.py``), which reads the slow, typical and fast
 views of ``build/views``, ``build/views_1_1`` and ``build/views_140`` and
-writes ``build/liberty_tables/CORNER.txt`` and ``.rst``. Each figure is
+writes ``build/liberty_tables/CORNER.txt`` and ``.rst``. It labels
+the grade's views 2.1 and opens with a table of the early and late
+clock-to-output and the worst hold of each port group. Each figure is
 given at two points of the arc's table: the smallest index (zero transition,
 no external load) and a reference point of 0.174 ns transition and 20 fF of
 load. The causes were found with ``make port-paths``
@@ -22,6 +24,16 @@ the view's SPEF and the func constraints, and writes
 ``build/port_paths/RELEASE_CORNER.log``. The figures below are from both
 targets on the layouts of the release 2.0 sign-off (runs/018), at the slow
 corner unless a row names another.
+
+The 1.0, 1.1 and 2.0 columns are those of the views as issued, tabulated
+in runs/018. Their clock-to-output arcs lack the block's derates
+(``integration.rst``, On-chip variation in the Liberty views), so their
+early clock-to-output figures lie about 5% above, and their late ones
+about 5% below, the figures of views rebuilt with the derates. Every
+other figure is the same in both. The 2.1 column gives the views of
+release 2.1, which carry the derates, and is filled once 2.1 is laid out.
+Compare a 2.1 clock-to-output figure with the 2.0 column only after
+taking that 5% into account.
 
 Port groups
 -----------
@@ -41,108 +53,126 @@ Slow corner
      - 1.0 (ns)
      - 1.1 (ns)
      - 2.0 (ns)
+     - 2.1 (ns)
      - worst pin in 2.0
    * - ``sym_*``
      - clock to output, late
      - 2.379
      - 2.380
      - 2.866
+     -
      - ``sym_ready``
    * - ``sym_*``
      - clock to output, early
      - 2.364
      - 2.365
      - 2.841
+     -
      - ``sym_ready``
    * - ``sym_*``
      - setup
      - 0.785
      - 0.776
      - 0.696
+     -
      - ``sym_valid``
    * - ``sym_*``
      - hold
      - 1.266
      - 1.266
      - 1.332
+     -
      - ``sym_last``
    * - ``dec_*``
      - clock to output, late
      - 2.494
      - 2.494
      - 2.922
+     -
      - ``dec_last``
    * - ``dec_*``
      - clock to output, early
      - 2.364
      - 2.365
      - 2.784
+     -
      - ``dec_data[8]``
    * - ``dec_*``
      - setup
      - 0.606
      - 0.606
      - -0.051
+     -
      - ``dec_ready``
    * - ``dec_*``
      - hold
      - 1.295
      - 1.308
      - 1.386
+     -
      - ``dec_ready``
    * - ``s_axi_*``, ``irq``
      - clock to output, late
      - 2.672
      - 2.677
      - 2.809
+     -
      - ``s_axi_rdata[12]``
    * - ``s_axi_*``, ``irq``
      - clock to output, early
      - 2.306
      - 2.306
      - 2.476
+     -
      - ``s_axi_rdata[16]``
    * - ``s_axi_*``, ``irq``
      - setup
      - -0.262
      - -0.267
      - -0.472
+     -
      - ``s_axi_wvalid``
    * - ``s_axi_*``, ``irq``
      - hold
      - 1.391
      - 1.392
      - 1.551
+     -
      - ``s_axi_wdata[8]``
    * - ``scan_*``
      - clock to output, late
      - 3.487
      - 3.488
      - 3.562
+     -
      - ``scan_out[7]``
    * - ``scan_*``
      - clock to output, early
      - 2.618
      - 2.618
      - 2.571
+     -
      - ``scan_out[5]``
    * - ``scan_*``
      - setup
      - -0.607
      - -0.607
      - -0.836
+     -
      - ``scan_in[7]``
    * - ``scan_*``
      - hold
      - 1.317
      - 1.317
      - 1.374
+     -
      - ``scan_in[2]``
    * - ``core_rst_n``, ``ctl_rst_n``
      - setup
      - 0.399
      - 0.398
      - -0.926
+     -
      - ``core_rst_n``
 
 Typical corner
@@ -156,108 +186,126 @@ Typical corner
      - 1.0 (ns)
      - 1.1 (ns)
      - 2.0 (ns)
+     - 2.1 (ns)
      - worst pin in 2.0
    * - ``sym_*``
      - clock to output, late
      - 1.493
      - 1.493
      - 1.789
+     -
      - ``sym_ready``
    * - ``sym_*``
      - clock to output, early
      - 1.489
      - 1.489
      - 1.775
+     -
      - ``sym_ready``
    * - ``sym_*``
      - setup
      - 0.476
      - 0.471
      - 0.417
+     -
      - ``sym_valid``
    * - ``sym_*``
      - hold
      - 0.804
      - 0.804
      - 0.841
+     -
      - ``sym_last``
    * - ``dec_*``
      - clock to output, late
      - 1.558
      - 1.559
      - 1.805
+     -
      - ``dec_last``
    * - ``dec_*``
      - clock to output, early
      - 1.477
      - 1.478
      - 1.729
+     -
      - ``dec_data[8]``
    * - ``dec_*``
      - setup
      - 0.319
      - 0.319
      - -0.045
+     -
      - ``dec_ready``
    * - ``dec_*``
      - hold
      - 0.811
      - 0.818
      - 0.851
+     -
      - ``dec_ready``
    * - ``s_axi_*``, ``irq``
      - clock to output, late
      - 1.653
      - 1.664
      - 1.743
+     -
      - ``s_axi_rdata[12]``
    * - ``s_axi_*``, ``irq``
      - clock to output, early
      - 1.440
      - 1.440
      - 1.548
+     -
      - ``s_axi_rdata[16]``
    * - ``s_axi_*``, ``irq``
      - setup
      - -0.199
      - -0.203
      - -0.307
+     -
      - ``s_axi_wvalid``
    * - ``s_axi_*``, ``irq``
      - hold
      - 0.879
      - 0.879
      - 0.977
+     -
      - ``s_axi_wdata[8]``
    * - ``scan_*``
      - clock to output, late
      - 2.141
      - 2.142
      - 2.193
+     -
      - ``scan_out[7]``
    * - ``scan_*``
      - clock to output, early
      - 1.642
      - 1.642
      - 1.589
+     -
      - ``scan_out[5]``
    * - ``scan_*``
      - setup
      - -0.426
      - -0.426
      - -0.571
+     -
      - ``scan_in[7]``
    * - ``scan_*``
      - hold
      - 0.840
      - 0.840
      - 0.876
+     -
      - ``scan_in[3]``
    * - ``core_rst_n``, ``ctl_rst_n``
      - setup
      - 0.204
      - 0.204
      - -0.592
+     -
      - ``core_rst_n``
 
 Fast corner
@@ -271,108 +319,126 @@ Fast corner
      - 1.0 (ns)
      - 1.1 (ns)
      - 2.0 (ns)
+     - 2.1 (ns)
      - worst pin in 2.0
    * - ``sym_*``
      - clock to output, late
      - 0.994
      - 0.994
      - 1.187
+     -
      - ``sym_ready``
    * - ``sym_*``
      - clock to output, early
      - 0.989
      - 0.989
      - 1.183
+     -
      - ``sym_ready``
    * - ``sym_*``
      - setup
      - 0.294
      - 0.291
      - 0.272
+     -
      - ``sym_valid``
    * - ``sym_*``
      - hold
      - 0.537
      - 0.537
      - 0.569
+     -
      - ``sym_last``
    * - ``dec_*``
      - clock to output, late
      - 1.029
      - 1.029
      - 1.183
+     -
      - ``dec_last``
    * - ``dec_*``
      - clock to output, early
      - 0.975
      - 0.975
      - 1.142
+     -
      - ``dec_data[14]``
    * - ``dec_*``
      - setup
      - 0.174
      - 0.174
      - -0.035
+     -
      - ``dec_ready``
    * - ``dec_*``
      - hold
      - 0.544
      - 0.548
      - 0.556
+     -
      - ``dec_ready``
    * - ``s_axi_*``, ``irq``
      - clock to output, late
      - 1.091
      - 1.098
      - 1.155
+     -
      - ``s_axi_rdata[12]``
    * - ``s_axi_*``, ``irq``
      - clock to output, early
      - 0.963
      - 0.963
      - 1.037
+     -
      - ``s_axi_rdata[16]``
    * - ``s_axi_*``, ``irq``
      - setup
      - -0.142
      - -0.144
      - -0.227
+     -
      - ``s_axi_wvalid``
    * - ``s_axi_*``, ``irq``
      - hold
      - 0.596
      - 0.598
      - 0.654
+     -
      - ``s_axi_wdata[8]``
    * - ``scan_*``
      - clock to output, late
      - 1.397
      - 1.398
      - 1.437
+     -
      - ``scan_out[7]``
    * - ``scan_*``
      - clock to output, early
      - 1.094
      - 1.094
      - 1.028
+     -
      - ``scan_out[5]``
    * - ``scan_*``
      - setup
      - -0.331
      - -0.332
      - -0.403
+     -
      - ``scan_in[4]``
    * - ``scan_*``
      - hold
      - 0.569
      - 0.569
      - 0.588
+     -
      - ``scan_in[3]``
    * - ``core_rst_n``, ``ctl_rst_n``
      - setup
      - 0.117
      - 0.117
      - -0.410
+     -
      - ``core_rst_n``
 
 Setup figures fall in 2.0 because the capture registers see the clock later
@@ -390,36 +456,43 @@ Clocks
      - 1.0 (ns)
      - 1.1 (ns)
      - 2.0 (ns)
+     - 2.1 (ns)
    * - ``core_clk`` minimum period
      - slow
      - 7.517
      - 7.516
      - 7.062
+     -
    * - ``core_clk`` clock tree latency, late
      - slow
      - 1.935
      - 1.935
      - 2.353
+     -
    * - ``ctl_clk`` clock tree latency, late
      - slow
      - 1.840
      - 1.847
      - 2.006
+     -
    * - ``ctl_clk`` minimum period
      - slow
      - 3.482
      - 6.013
      - 4.329
+     -
    * - ``ctl_clk`` minimum period
      - typical
      - 2.179
      - 3.542
      - 2.679
+     -
    * - ``ctl_clk`` minimum period
      - fast
      - 1.485
      - 2.221
      - 1.820
+     -
 
 The ``ctl_clk`` minimum period is the block's longest ctl_clk
 register-to-register path. In every release and corner that path starts at
@@ -481,12 +554,14 @@ these cells was not traced.
 Limits of this comparison
 -------------------------
 
-- The early clock-to-output groups of all three releases lie only 3 to
-  27 ps below the late ones, while the timer gives 0.30 to 0.42 ns between
-  the latest and earliest path at the slow corner (0.14 to 0.19 ns at fast)
-  for ``sym_ready``, ``dec_last``, ``s_axi_rdata[12]`` and ``irq``. A hold
-  check of your logic against the views' early figures is then optimistic
-  by up to that amount. Time the interface's hold with margin, or flat.
+- In the views as issued with all three releases, the early
+  clock-to-output groups lie only 3 to 27 ps below the late ones, while
+  the timer gives 0.30 to 0.42 ns between the latest and earliest path at
+  the slow corner (0.14 to 0.19 ns at fast) for ``sym_ready``,
+  ``dec_last``, ``s_axi_rdata[12]`` and ``irq``, because their
+  clock-to-output arcs lack the block's derates. Those views are
+  superseded by views with the derates (``integration.rst``, Views issued
+  with releases 1.0, 1.1 and 2.0), so time your interface against these.
 - Arcs that are faster in 2.0, arcs worse by 50 ps or less and the shift
   mode were not examined.
 - ``scripts/compare_liberty.py`` fails on a view whose pins differ from the

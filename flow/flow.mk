@@ -311,10 +311,15 @@ $(VIEW_SDC_DIR)/$(notdir $(FLOW_SDC)): $(FLOW_SDC_FILES)
 	for file in $(FLOW_SDC_FILES); do sed '/^\s*set_driving_cell/d' $$file > $(VIEW_SDC_DIR)/$$(basename $$file); done
 	! grep -q set_driving_cell $(VIEW_SDC_DIR)/*.sdc
 
+# The model leaves the derates out of its clock-to-output and clock tree arcs, so they are scaled
+# afterwards and checked against the session's own paths
 $(VIEWS_DIR)/madrone_tcd_%.lib: $(VIEWS_DIR)/madrone_tcd_%.spef $(VIEW_SDC_DIR)/$(notdir $(FLOW_SDC)) \
-  $(FLOW_SCRIPTS)/view_timing.tcl
+  $(FLOW_SCRIPTS)/view_timing.tcl $(FLOW_SCRIPTS)/view_derates.py
+	rm -f $(VIEWS_DIR)/work/madrone_tcd_$*_model.lib $(VIEWS_DIR)/work/madrone_tcd_$*_outputs.tsv
 	$(VIEW_RUN) RUN_SCRIPT=$(FLOW_SCRIPTS)/view_timing.tcl RUN_LOG_NAME_STEM=view_timing_$* \
 	  VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(FLOW_SDC))
+	$(PYTHON) $(FLOW_SCRIPTS)/view_derates.py --model $(VIEWS_DIR)/work/madrone_tcd_$*_model.lib \
+	  --figures $(VIEWS_DIR)/work/madrone_tcd_$*_outputs.tsv --out $@
 
 $(VIEWS_DIR)/madrone_tcd_%.sdc: $(VIEWS_DIR)/work/parasitics.done $(FLOW_SDC_FILES) $(FLOW_SCRIPTS)/view_constraints.tcl
 	$(VIEW_RUN) RUN_SCRIPT=$(FLOW_SCRIPTS)/view_constraints.tcl RUN_LOG_NAME_STEM=view_constraints_$* \

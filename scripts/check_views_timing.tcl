@@ -211,10 +211,18 @@ foreach line [split $text \n] {
   }
   lappend stand_in $line
 }
+
+# Take the block's arcs as the view gives them. The view holds the block's own variation, so
+# the chip's derates stay on the driving cells and the chip's own nets.
+foreach side {-early -late} {
+  foreach kind {-cell_delay -cell_check} {
+    lappend stand_in "set_timing_derate $side $kind 1.0 \[get_cells u_block\]"
+  }
+}
 set stream [open $work/${top}_$corner.sdc w]
 puts $stream [join $stand_in \n]
 close $stream
-note "views timing: stand-in constraints $work/${top}_$corner.sdc ($moved port delays moved off their reference pin)"
+note "views timing: stand-in constraints $work/${top}_$corner.sdc ($moved port delays moved off their reference pin, no derate on the block's arcs)"
 set text [captured "read_sdc" [list read_sdc $work/${top}_$corner.sdc]]
 foreach line [regexp -all -inline -line {^(?:Warning|Error).*$} $text] {
   miss "stand-in constraints: $line"
@@ -375,6 +383,15 @@ if { [llength $details] == 0 } {
   stop "no port figure to compare"
 }
 
+# Judge every port on its own
+foreach row [lsort -index 3 $details] {
+  lassign $row group direction quantity port source flat_value view_value difference bound judged
+  if { $judged && abs($difference) > $bound } {
+    miss [format "%s %s: the view gives %.4f ns, the flat timing %.4f ns (%s), difference %.4f, bound %.4f" \
+      $port $quantity $view_value $flat_value $source $difference $bound]
+  }
+}
+
 # Print every port, then the largest difference of each group
 record ""
 record "Ports, $corner corner (ns): flat figure from sign-off's report, or else from the flat session"
@@ -395,8 +412,8 @@ note "views timing: no path in either, so not compared: [join $untimed {, }]"
 note [format "views timing: the flat session lies at most %.4f ns from sign-off where both have a figure (%s)" $agreement $agreement_at]
 
 proc by_difference {a b} {
-  set left [expr {abs([lindex $a 7])}]
-  set right [expr {abs([lindex $b 7])}]
+  set left [expr {abs([lindex $a 7]) / [lindex $a 8]}]
+  set right [expr {abs([lindex $b 7]) / [lindex $b 8]}]
   expr {$left < $right ? -1 : $left > $right}
 }
 
@@ -421,9 +438,14 @@ foreach {group patterns} $groups {
         lappend unjudged "$group $direction $quantity"
       }
       lassign [lindex [lsort -decreasing -command by_difference $judged_rows] 0] -> -> -> port -> -> -> difference bound
-      if { $result eq "pass" && abs($difference) > $bound } {
-        set result FAIL
-        miss "$group $direction $quantity at $port: the view differs by [format %.4f $difference] ns, bound [format %.4f $bound]"
+      set missed 0
+      foreach row $judged_rows {
+        if { abs([lindex $row 7]) > [lindex $row 8] } {
+          incr missed
+        }
+      }
+      if { $result eq "pass" && $missed > 0 } {
+        set result "FAIL ($missed ports)"
       }
       note [format "  %-8s %-3s %-19s %3d/%-3d %9.4f %9.4f %10.4f  %-15s %6.4f  %s" $group [string range $direction 0 2] \
         $quantity $counted [llength $rows] $flat_worst $view_worst $difference $port $bound $result]
@@ -432,7 +454,8 @@ foreach {group patterns} $groups {
 }
 note "  sign-off: ports whose flat figure is sign-off's own, of the ports in the row; the others, and every"
 note "  clock-to-output, come from the flat session on the hand-off netlist, parasitics and constraints."
-note "  flat, view: the worst figure of the group in each; difference: the largest of any one port."
+note "  flat, view: the worst figure of the group in each; difference: that of the port nearest to or"
+note "  farthest over its bound. Every port over its bound has a FAIL line above."
 foreach row $unjudged {
   note "  not judged: $row, bounded by set_max_delay -ignore_clock_latency, which the view's setup arc cannot follow"
 }

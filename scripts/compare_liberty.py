@@ -236,7 +236,10 @@ def read_view(path):
 
 
 def figure_value(tables, figure, point):
-    """Worst value of one arc at a point: the smallest for early figures, the largest otherwise."""
+    """Worst value of one arc at a point: the smallest for early figures, the largest otherwise.
+
+    Parallel groups of one clock-to-output arc are read as a timer reads them: the larger for max
+    and the smaller for min analysis."""
     values = [look_up(table, point) for table in tables]
     return min(values) if figure.endswith("early") else max(values)
 
@@ -333,6 +336,38 @@ def compare_views(arguments):
                   f"external load on top of the pin's own capacitance.\n"
                   f"Worst is the largest value, except for early figures, where it is the smallest.\n")
 
+    def worst_in_group(name, figure, point):
+        """The worst value of a figure over a port group in each view, with its pin."""
+        worst = {}
+        for label in labels:
+            for key, tables in arcs_of[label].items():
+                if group_of(key[0]) != [name] or key[0] in CLOCKS:
+                    continue
+                for arc_figure, figure_tables in arc_figures(key, tables):
+                    if arc_figure != figure:
+                        continue
+                    value = figure_value(figure_tables, figure, point)
+                    better = label in worst and (value >= worst[label][0] if figure.endswith("early")
+                                                 else value <= worst[label][0])
+                    if not better:
+                        worst[label] = (value, key[0])
+        return worst
+
+    # Tabulate the figures that a chip's hold check reads, group by group
+    header = ["port group", "figure"] + labels + [f"{last} - {first}", f"worst pin in {last}"]
+    rows = []
+    for name, _ in PORT_GROUPS:
+        for figure in ("clock to output, late", "clock to output, early", "hold"):
+            worst = worst_in_group(name, figure, points[0][1])
+            if not worst:
+                continue
+            values = [worst[label][0] if label in worst else None for label in labels]
+            rows.append([name, figure] + [formatted(value) for value in values]
+                        + [change(values[0], values[-1]), worst[last][1] if last in worst else ""])
+    title = "clock to output, early and late, and worst hold by port group, at the smallest index"
+    output.append(text_table(title, header, rows))
+    rst.append(rst_table(title, header, rows))
+
     # Tabulate the worst figure of each port group
     header = ["figure", "point"] + labels + [f"{last} - {first}", f"worst pin in {last}"]
     order = list(FIGURES.values())
@@ -351,19 +386,7 @@ def compare_views(arguments):
         rows = []
         for figure in figures:
             for point_name, point in points:
-                worst = {}
-                for label in labels:
-                    for key, tables in arcs_of[label].items():
-                        if group_of(key[0]) != [name] or key[0] in CLOCKS:
-                            continue
-                        for arc_figure, figure_tables in arc_figures(key, tables):
-                            if arc_figure != figure:
-                                continue
-                            value = figure_value(figure_tables, figure, point)
-                            better = label in worst and (value >= worst[label][0] if figure.endswith("early")
-                                                         else value <= worst[label][0])
-                            if not better:
-                                worst[label] = (value, key[0])
+                worst = worst_in_group(name, figure, point)
                 values = [worst[label][0] if label in worst else None for label in labels]
                 rows.append([figure, point_name] + [formatted(value) for value in values]
                             + [change(values[0], values[-1]), worst[last][1] if last in worst else ""])
