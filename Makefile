@@ -25,7 +25,8 @@ help:
 	@echo "                      (RELEASE=--release for the release bars, RECORD=--record to renew runs/signoff.csv)"
 	@echo "make views            hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views; make signoff adds the slice report"
 	@echo "make views-check      the views read back against the final DEF and the sign-off run in build/signoff/full"
-	@echo "make clock-tree-report  clock latency, skew and the ctl_clk delay chain at the slow and fast corners"
+	@echo "make clock-tree-report  clock latency, skew, groups and the ctl_clk delay chain at every corner"
+	@echo "make hold-report      hold buffers of the final layout by endpoint class and clock skew, at every corner"
 	@echo "make cell-counts      cells of every stage database by class"
 	@echo "make reset-paths      reset paths through clear pins on the placed netlist (reset-paths-routed: final)"
 
@@ -95,19 +96,34 @@ views-check-timing:
 views-check: views-check-layout views-check-timing
 
 # Clock latency, skew and the ctl_clk delay chain of the final layout, each corner in a session of
-# its own, with the standard-cell views that the flow times with
-SRAM_FAST_LIBS := $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+# its own, with the standard-cell views that the flow times with. A limit that is given, such as
+# CLOCK_SPREAD_MAX, fails its corner, and the other corners still run.
+CORNER_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$2.lib \
+  $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$$3.lib)
 CLOCK_TREE_DIR ?= build/clock_tree
 CLOCK_REPORT_SDC_FILE ?= constraints/madrone_tcd_func.sdc
 CLOCK_REPORT = CLOCK_REPORT_NETLIST=$(ECO_RESULTS)/6_final.v CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC_FILE) \
-  $(STA) -no_splash -exit scripts/clock_tree_report.tcl
+  $(STA) -no_splash -threads 4 -exit scripts/clock_tree_report.tcl
 clock-tree-report:
-	CLOCK_REPORT_CORNER=slow CLOCK_REPORT_SPEF=$(VIEWS_DIR)/madrone_tcd_slow.spef CLOCK_REPORT_FILE=$(CLOCK_TREE_DIR)/slow.rpt \
-	  CLOCK_REPORT_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)" \
-	  $(CLOCK_REPORT)
-	CLOCK_REPORT_CORNER=fast CLOCK_REPORT_SPEF=$(VIEWS_DIR)/madrone_tcd_fast.spef CLOCK_REPORT_FILE=$(CLOCK_TREE_DIR)/fast.rpt \
-	  CLOCK_REPORT_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)" \
-	  $(CLOCK_REPORT)
+	@status=0; for entry in $(VIEWS_CHECK_CORNERS); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  CLOCK_REPORT_CORNER=$$1 CLOCK_REPORT_SPEF=$(VIEWS_DIR)/madrone_tcd_$$1.spef \
+	    CLOCK_REPORT_FILE=$(CLOCK_TREE_DIR)/$$1.rpt CLOCK_REPORT_LIBS="$(CORNER_LIBS)" $(CLOCK_REPORT) || status=1; \
+	done; exit $$status
+
+# Hold buffers of the final layout by endpoint class and clock skew, each corner in a session of its
+# own. HOLD_BUFFERS_MAX, when given, fails every corner above it.
+.PHONY: hold-report
+HOLD_REPORT_DIR ?= build/hold_report
+HOLD_REPORT_SDC_FILE ?= constraints/madrone_tcd_func.sdc
+hold-report:
+	@status=0; for entry in $(VIEWS_CHECK_CORNERS); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  HOLD_REPORT_CORNER=$$1 HOLD_REPORT_LIBS="$(CORNER_LIBS)" HOLD_REPORT_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    HOLD_REPORT_SPEF=$(VIEWS_DIR)/madrone_tcd_$$1.spef HOLD_REPORT_SDC=$(HOLD_REPORT_SDC_FILE) \
+	    HOLD_REPORT_DIR=$(HOLD_REPORT_DIR) $(STA) -no_splash -threads 4 -exit scripts/hold_buffer_report.tcl \
+	    || status=1; \
+	done; exit $$status
 
 # Cells of every stage database by class, and what each stage added or removed
 cell-counts:

@@ -81,7 +81,9 @@ foreach line [split $annotation \n] {
   } else {
     fail "parasitics: cannot read the annotation line '$name'"
   }
-  if { $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
+  # Spare cells leave their outputs on no net, which the timer names NULL
+  if { $net ne "" && $net ne "NULL" \
+    && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
     lappend missing $name
   }
 }
@@ -250,8 +252,230 @@ foreach {launch capture} {core_clk ctl_clk ctl_clk core_clk} {
     lappend details $text
   }
 }
+
+# Collect the core_clk clock gates
+set gate_sinks {}
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*" *] {
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  if { "core_clk" ni [lmap clock [get_property $pin clocks] { get_full_name $clock }] } {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival eq "" } {
+    fail "no core_clk arrival at [get_full_name $pin]"
+  }
+  lappend gate_sinks [list [get_full_name $pin] $arrival]
+  set clock_pin([get_full_name $pin]) $pin
+}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set clock_pin([get_full_name $pin]) $pin
+}
+if { [llength $gate_sinks] == 0 } {
+  fail "core_clk reaches no clock gate"
+}
+
+# Set the planned-lead registers apart. CLOCK_LEAD_REGISTERS holds glob patterns of instance names,
+# and a pattern that matches no sink is an error. The clock gates' own clock pins are branch points
+# that lead their registers by the gate and the subtree below it, so they are shown but not judged.
+set lead_patterns {}
+if { [info exists ::env(CLOCK_LEAD_REGISTERS)] } {
+  set lead_patterns $::env(CLOCK_LEAD_REGISTERS)
+}
+set core_sinks [concat $sinks(core_clk,registers) $gate_sinks]
+set leads {}
+set timed_sinks {}
+set pattern_hits {}
+foreach sink $core_sinks {
+  regsub {/[^/]*$} [lindex $sink 0] {} instance
+  set lead 0
+  foreach pattern $lead_patterns {
+    if { [string match $pattern $instance] } {
+      set lead 1
+      dict incr pattern_hits $pattern
+    }
+  }
+  if { $lead } {
+    lappend leads $sink
+  } elseif { $sink ni $gate_sinks } {
+    lappend timed_sinks $sink
+  }
+}
+foreach pattern $lead_patterns {
+  if { ![dict exists $pattern_hits $pattern] } {
+    fail "planned-lead pattern '$pattern' matches no core_clk register or clock gate"
+  }
+}
+if { [llength $timed_sinks] == 0 } {
+  fail "the planned-lead patterns take every core_clk sink"
+}
+
+# Tabulate the arrival over registers and clock gates
+note ""
+note [format "%-8s %-22s %6s %8s %8s %8s %9s  %s" clock sinks count min_ns max_ns mean_ns spread_ns \
+  "earliest sink / latest sink"]
+foreach {label list} [list "registers and gates" $core_sinks "registers, no lead" $timed_sinks] {
+  lassign [summary $list] count first last mean spread first_pin last_pin
+  note [format "%-8s %-22s %6d %8.3f %8.3f %8.3f %9.3f  %s" core_clk $label $count $first $last $mean $spread \
+    $first_pin]
+  note [format "%-8s %-22s %6s %8s %8s %8s %9s  %s" "" "" "" "" "" "" "" $last_pin]
+}
+set core_spread [lindex [summary $timed_sinks] 4]
+if { [llength $lead_patterns] == 0 } {
+  note "planned leads: none given"
+} else {
+  note "planned leads: [llength $leads] sinks, patterns [join $lead_patterns {, }]"
+  foreach sink [lsort -real -index 1 $leads] {
+    note [format "planned lead %8.3f  %s" [lindex $sink 1] [lindex $sink 0]]
+  }
+}
+
+# Unit of an instance: the first level of hierarchy, and the second inside an engine
+proc unit_of { name } {
+  set levels [split $name .]
+  if { [llength $levels] == 1 } {
+    return top
+  }
+  if { [string match u_engine* [lindex $levels 0]] && [llength $levels] > 2 } {
+    return [join [lrange $levels 0 1] .]
+  }
+  return [lindex $levels 0]
+}
+
+# Find the clock gate that a clock pin sits behind, back through the tree's buffers and inverters
+proc gate_above { pin } {
+  global gate_of_net
+  set net [get_nets -of_objects $pin]
+  set passed {}
+  while { 1 } {
+    set name [get_full_name $net]
+    if { [info exists gate_of_net($name)] } {
+      set gate $gate_of_net($name)
+      break
+    }
+    lappend passed $name
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $drivers] == 0 } {
+      set gate "no gate"
+      break
+    }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    if { [regexp {^sg13g2_s?lgcp_} [get_property $cell ref_name]] } {
+      set gate [get_full_name $cell]
+      break
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if { [llength $inputs] != 1 } {
+      fail "clock pin [get_full_name $pin] sits behind [get_full_name $cell] ([get_property $cell ref_name])"
+    }
+    set net [get_nets -of_objects $inputs]
+  }
+  foreach name $passed {
+    set gate_of_net($name) $gate
+  }
+  return $gate
+}
+
+# Tabulate the groups by unit and by clock gate, latest mean first
+foreach sink $core_sinks {
+  lassign $sink pin arrival
+  regsub {/[^/]*$} $pin {} instance
+  dict lappend unit_groups [unit_of $instance] $sink
+  dict lappend gate_groups [gate_above $clock_pin($pin)] $sink
+}
+foreach {label groups} [list unit $unit_groups "clock gate" $gate_groups] {
+  set rows {}
+  dict for {group members} $groups {
+    lassign [summary $members] count first last mean
+    lappend rows [list $group $count $first $mean $last]
+  }
+  note ""
+  note [format "%-60s %6s %8s %8s %8s" "core_clk by $label" count min_ns mean_ns max_ns]
+  foreach row [lsort -real -decreasing -index 3 $rows] {
+    note [format "%-60s %6d %8.3f %8.3f %8.3f" {*}$row]
+  }
+}
+
+# List the memory clock pins apart
+note ""
+note [format "%-8s %8s  %s" clock arrival "memory clock pin"]
+foreach name $clocks {
+  foreach sink [lsort -real -index 1 $sinks($name,memories)] {
+    note [format "%-8s %8.3f  %s" $name [lindex $sink 1] [lindex $sink 0]]
+  }
+}
+
+# Compare the clocks' mean register arrivals
+set ctl_offset [expr { $ctl_mean - $core_mean }]
+note ""
+note [format "mean arrival: core_clk registers %.3f ns, with clock gates %.3f ns, ctl_clk registers %.3f ns" \
+  $core_mean [lindex [summary $core_sinks] 3] $ctl_mean]
+note [format "mean arrival: ctl_clk less core_clk registers %.3f ns" $ctl_offset]
+
+# Tabulate the slack at the decision outputs and sym_ready
+note ""
+note [format "%-22s %6s %12s %12s %13s %13s" outputs ports hold_min_ns hold_max_ns setup_min_ns setup_max_ns]
+set port_groups {}
+foreach port [get_ports -filter "direction == output" {dec_* sym_ready}] {
+  set hold [get_property $port slack_min]
+  set setup [get_property $port slack_max]
+  if { $hold eq "" || $setup eq "" || abs($hold) > 1e10 || abs($setup) > 1e10 } {
+    fail "output [get_full_name $port] is not timed"
+  }
+  regsub {\[\d+\]$} [get_full_name $port] {} group
+  dict lappend port_groups $group [list $hold $setup]
+  dict lappend port_groups "dec_* and sym_ready" [list $hold $setup]
+}
+foreach group {dec_data dec_valid dec_last sym_ready "dec_* and sym_ready"} {
+  if { ![dict exists $port_groups $group] } {
+    fail "no output $group"
+  }
+  set slacks [dict get $port_groups $group]
+  set holds [lsort -real [lmap pair $slacks { lindex $pair 0 }]]
+  set setups [lsort -real [lmap pair $slacks { lindex $pair 1 }]]
+  note [format "%-22s %6d %12.3f %12.3f %13.3f %13.3f" $group [llength $slacks] [lindex $holds 0] [lindex $holds end] \
+    [lindex $setups 0] [lindex $setups end]]
+  if { $group eq "dec_* and sym_ready" } {
+    set output_hold_min [lindex $holds 0]
+    set output_hold_max [lindex $holds end]
+  }
+}
+
 puts $report ""
 puts $report [join $details \n]
+
+# Judge the limits that are given: the spread and the clocks' offset at the slow corner, the
+# output hold slack at the fast corner
+set limits [list \
+  CLOCK_SPREAD_MAX slow $core_spread "core_clk register spread apart from planned leads" max \
+  CLOCK_OFFSET_MAX slow [expr { abs($ctl_offset) }] "mean arrival of ctl_clk from core_clk" max \
+  OUTPUT_HOLD_SLACK_MIN fast $output_hold_min "hold slack of dec_* and sym_ready" min \
+  OUTPUT_HOLD_SLACK_MAX fast $output_hold_max "hold slack of dec_* and sym_ready" max]
+set failures {}
+foreach {limit judged value label side} $limits {
+  if { ![info exists ::env($limit)] || $::env($limit) eq "" } {
+    continue
+  }
+  if { $corner ne $judged } {
+    note "clock tree: $limit is judged at the $judged corner only"
+    continue
+  }
+  set bound $::env($limit)
+  if { ![string is double -strict $bound] } {
+    fail "$limit '$bound' is not a number"
+  }
+  if { ($side eq "max" && $value > $bound) || ($side eq "min" && $value < $bound) } {
+    lappend failures [format "%s %.3f ns against %s %s ns" $label $value $limit $bound]
+  } else {
+    note [format "clock tree: %s %.3f ns within %s %s ns" $label $value $limit $bound]
+  }
+}
+foreach failure $failures {
+  note "clock tree: FAIL, $failure"
+}
+if { [llength $failures] > 0 } {
+  close $report
+  exit 1
+}
 note "clock tree: PASS, $corner corner measured"
 close $report
 exit 0
