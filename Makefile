@@ -161,11 +161,12 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(RECORD) $(RELEASE) --out build/signoff/full
 
 # Rebuild everything from a clean checkout and sign it off, with the project's own checks
-SIGNOFF_STEPS := model-test signoff-layout signoff-run views-check clock-tree-report cell-counts scan-shift-routed \
-  reset-paths-routed xcheck equiv \
-  eco-layout eco-signoff-run eco-views-check eco-clock-tree-report eco-scan-shift eco-reset-paths eco-xcheck eco-equiv \
-  grade-layout grade-spares grade-signoff-run grade-views-check grade-clock-tree-report grade-scan-shift \
-  grade-reset-paths grade-xcheck grade-equiv liberty-tables port-paths
+SIGNOFF_STEPS := model-test signoff-layout signoff-run views-check clock-tree-report hold-report cell-counts \
+  scan-shift-routed reset-paths-routed xcheck equiv \
+  eco-layout eco-signoff-run eco-views-check eco-clock-tree-report eco-hold-report eco-scan-shift eco-reset-paths \
+  eco-xcheck eco-equiv \
+  grade-layout grade-spares grade-ties grade-signoff-run grade-views-check grade-clock-tree-report grade-hold-report \
+  grade-scan-shift grade-reset-paths grade-xcheck grade-equiv liberty-tables port-paths
 signoff:
 	LOG_DIR=build/signoff/logs scripts/run_steps.sh $(SIGNOFF_STEPS)
 

@@ -14,7 +14,9 @@ in a cycle model of the plan, and DR-22 from the review of the release 1.0
 views. DR-23 to DR-29 come from the review of the release 2.0 plan (the
 140 MHz grade), whose cases were worked with the timer on the release 1.0
 layout at the grade's periods, on the grade's synthesized netlist and on a
-test netlist with a spare flip-flop.
+test netlist with a spare flip-flop. DR-30 to DR-36 come from the review of
+the release 2.1 clock, hold and tie plan, whose cases were worked with the
+timer on the release 2.0 layout and on the first 2.1 trial layout.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +202,45 @@ test netlist with a spare flip-flop.
      - The plan states the scan budgets at both grades, and the grid section gives the drawn straps and why its drops are upper bounds.
      - sign-off ``sdc`` (port budgets) and ``ir`` on the grade
      - passed: the plan gives both budgets and the drawn straps; sign-off ``sdc`` (21 of 21) and ``ir`` (0.109%) pass (runs/018)
+   * - DR-30
+     - Release 2.1 plan: repair after the tree parts shared tie cells again. On the first trial it added 1,219 ties after the sharing (2,593 ties, about 830,500 um2 of cells against the goal of 825,000), and all 1,368 constant memory pins kept one tie each. The tie target (8 loads, 60 um) passed on that layout, so it could not see the miss.
+     - high
+     - The shared ties and their nets are ``dont_touch``; the memories' pins are shared like any other load; a group keeps to one placement region and its tie joins it; the tie report judges every tie net's box with the tie itself, and the plan states the tie count.
+     - ``make grade-ties`` and sign-off ``goals`` (cell area) on the grade
+     - open until the release run
+   * - DR-31
+     - Release 2.1 plan: the tree-order stitch dropped the rule that every chain ends on a register without a clear. On the first trial chain 1 ended on ``u_engine0.u_sequencer.next_top[5]``, whose clear the core reset drives through the scan bypass, and the reset-path check failed in ``shift``.
+     - high
+     - The stitch moves the nearest register without a clear to the end of each chain, and the plan states the rule.
+     - ``make grade-reset-paths`` (``shift``) and ``make grade-scan-shift``
+     - open until the release run
+   * - DR-32
+     - Release 2.1 plan: the spread target counted the clock gates' own clock pins, which lead their registers by design (1.603 ns on the first trial against 0.315 ns over the registers), and neither grade report target passed a limit, so nothing was judged.
+     - medium
+     - The spread is judged over the registers, the gates shown apart; ``grade-clock-tree-report`` and ``grade-hold-report`` pass the limits.
+     - ``make grade-clock-tree-report grade-hold-report``
+     - open until the release run
+   * - DR-33
+     - Release 2.1 plan: "within or below 0.20 to 0.25 ns" accepts a hold miss, and release 1.0 itself measures 0.210 to 0.260 ns. The first trial gave 0.264 to 0.300 ns, padded by 45 hold buffers that the 0.1 ns margin of the tree and global-route repairs put on the 19 outputs.
+     - medium
+     - The target is at least 0 and at most 0.260 ns. The tree and global-route repairs take no hold margin, and the routed repair takes hold under 0.05 ns as a miss and repairs it to 0.05 ns with its own extraction.
+     - ``make grade-clock-tree-report`` (fast corner)
+     - open until the release run
+   * - DR-34
+     - Release 2.1 plan: the NII reads lived on an unplanned lead. On the first trial the nii0 macro's clock arrived 0.67 ns before its capture registers three branch levels lower, and the read kept +0.565 ns only through it (5.536 ns access, 0.97 ns in two repair buffers, 0.443 ns setup); a balanced branch would miss by about 0.1 ns.
+     - medium
+     - The NII memories take a planned lead of 0.5 ns at their clock pins like the 512x32 memories, and their capture registers join the tree.
+     - the tree stage's lead figures and sign-off ``slack`` on the memory reads
+     - open until the release run
+   * - DR-35
+     - Release 2.1 plan: three statements were wrong. The scan nets are timed in ``func`` too (2.143 ns against ``core_clk``), not only in ``shift``; hold into the 512x32 macros bound at the fast corner on the trial (0.141 to 0.182 ns), not at the slow one; the lead has no upper bound (the two-port macros came out 0.81 ns ahead).
+     - low
+     - The plan states the ``func`` budget of the scan ports and the unbounded lead, and no longer says where the memories' hold binds.
+     - sign-off ``slack`` on the grade (scan ports in ``func``, memory hold)
+     - open until the release run
+   * - DR-36
+     - Release 2.1 plan: the power goal leaves 0.04 mW over release 2.0. On the first trial the tree cost about 0.31 mW more (503 ``buf_8`` leaves against 64), which the hold buffers and repair buffers taken out only just paid for.
+     - medium
+     - Power is read at sign-off on every trial layout; the tree's leaves are built to a slew aim of 0.13 ns, which took clock power from 9.70 to 8.49 mW.
+     - sign-off ``power`` and ``goals`` on the grade
+     - open until the release run

@@ -1248,3 +1248,164 @@ outline.
 Power grows with the clock. The release 1.0 block drew 65.6 mW at 115 MHz,
 so about 80 mW is expected at 140 MHz, and the IR drop of 0.084% rises to
 about 0.10%, far inside 3%.
+
+Release 2.1: clock tree, hold and tie cells
+-------------------------------------------
+
+Release 2.1 is the 140 MHz grade laid out again with the same function,
+the same configuration (``signoff/madrone_tcd_140.toml``), the same
+``[frozen]`` table against the release 1.0 final DEF and the same 40 spare
+clusters. It replaces release 2.0 as the grade's build. Its limits add two
+goals to those of 2.0: at most 825,000 um2 of standard-cell area and at most
+80.2 mW. Release 2.0 stays buildable from its tag.
+
+What 2.0 paid for
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 took the lead of the 512x32 memories (see Release 2.0) by
+clocking their capture registers later. The trace of its final layout
+(``make grade-hold-report grade-clock-tree-report`` on the 2.0 database,
+runs/019) shows where that and the tree's own imbalance went:
+
+* The tree builder's own report gave latencies of 0.93 to 2.23 ns at
+  placement, with each 512x32 memory and its capture registers behind one
+  branch buffer. ``core_clk`` register arrivals spread over 0.812 ns at the
+  slow corner, the latest in engine 0's window buffers.
+* 1,482 hold buffers, 746 of them added by the repair of the routed
+  database. Most end on scan inputs of the window buffers, where a chain
+  stitched by placement runs between registers of different gated
+  branches, on the ``ctl_clk`` registers that capture ``core_clk`` status,
+  on the memories' data inputs and on the decision outputs.
+* 2,398 tie cells. Repair gives every constant input its own tie cell and
+  merges some of them again. The memories' constant pins keep one each.
+
+Clock plan
+~~~~~~~~~~
+
+``core_clk`` is one tree from its port. The engine clock gates and the
+window-buffer row gates stay inside it, and the tree builder balances the
+gated branches against the rest. ``ctl_clk`` is one tree behind the delay
+chain at its root, which sets its mean register arrival at the mean
+``core_clk`` register arrival, as in 2.0.
+
+Every memory takes its lead at its own clock pins. Its branch buffer
+drives the memory's clock pins alone, and the tree is built to it as to any
+other branch. Once the tree stands, the buffer's input is moved up the
+memory's own way through the tree, one net at a time, until the mean clock
+arrival at the memory's capture registers is at least the lead after the
+memory's clock pins (0.4 ns for the single-port 512x32, 0.6 ns for the
+two-port 512x32 and 0.5 ns for the 64x64 macros, measured with estimated
+wires at the slow corner). A net
+is taken only if it carries the clock without inversion and its driver has
+a load to spare under the fanout limit of 8. The way up ends at a clock
+gate, so a memory behind a gate (the NII memories, behind their engine's
+gate) stays behind it. A ``sg13g2_buf_4`` at the tapped net's driver
+carries the clock on to the branch, so that the tree's own net takes one
+small input and no long wire. The capture registers stay on the tree with
+every other register, so no register has a planned lead.
+
+The tree builder's own aim put a ``buf_8`` on most register leaves and drew
+9.7 mW of clock power on a trial layout. The leaves are built to a slew aim
+of 0.13 ns at the slow corner instead, which keeps every register's clock
+edge under the stage check's 0.15 ns at the slow corner and under 0.1 ns at
+the typical one (sign-off allows 0.15 ns there).
+
+The tree and global-route repairs take no hold margin, since their
+estimates padded the decision outputs with hold delay that routing did not
+need. The repair of the routed database takes hold under 0.05 ns as a miss
+and repairs it to 0.05 ns with its own extraction, which read hold within
+0.03 ns of sign-off's on the trials.
+
+Taking the lead at the memory moves it from the memory's outputs to its
+inputs. The address, data and enable paths into the macros kept 3.59 ns
+and more at the slow corner in release 2.0, so they can give up the lead.
+Their hold gains it. In release 1.0 and 2.0 the 64x64 NII memories sat at
+the root of a branch that also carried their 64 capture registers three
+levels lower, so their read lived on a lead that nothing set (0.67 ns on
+the first 2.1 trial). With 0.97 ns of margin on paper (see Release
+2.0) but repair buffers on the outputs, that read needs the lead too, and
+now gets a planned one of 0.5 ns. The lead has no upper bound: a
+memory whose branch already lies early enough keeps it (the two-port
+macros came out about 0.8 ns ahead on the first trial), which costs only
+input setup.
+
+Scan order
+~~~~~~~~~~
+
+The chains are stitched twice. The placement stitch of release 1.0 runs
+after the first global placement, and once the tree and the memory taps
+stand, the chains are stitched again in the order of the tree. A walk of
+each clock's tree from its port, depth first, takes at each net the load
+nearest to the last flip-flop listed. Neighbours in a chain then hang on one
+leaf net, or on leaf nets with a common driver close above them, so their
+clock arrivals differ by little and the shift path between them needs no
+hold delay. The list of each clock is cut into its chains: seven
+``core_clk`` chains of equal length within one flip-flop and one ``ctl_clk``
+chain. The reset synchronizers stay whole, first stage ahead of the second,
+and no chain ends on a first stage. Every chain ends on a register without
+a clear (see Reset scheme): where the cut falls on a register with one, the
+nearest register without a clear before it moves to the end of the chain.
+A chain then wanders further across the block than a placement stitch
+does, so its wire roughly doubles (127 mm to 274 mm on the first trial),
+and the chain's ports lie far from its first and last flip-flops. Repair
+buffers those nets. The scan ports keep their ``func`` budget of 2.143 ns
+against ``core_clk`` and 4.285 ns against ``ctl_clk`` (Release 2.0), and
+the scan inputs of the flip-flops are timed in ``func`` as well.
+
+Tie cells
+~~~~~~~~~
+
+Once the tree stands and its repair is done, the tie cells are shared:
+every load of a
+``sg13g2_tiehi`` or ``sg13g2_tielo`` outside the spare clusters is grouped
+with its nearest free neighbours, at most 8 to a tie (the kit's
+``default_max_fanout``), while the group's box stays within 55 um of
+half-perimeter. The repairs after the sharing still move registers by a
+few microns, so the final layout is held to 60 um. Groups start from loads taken along a Hilbert curve over
+the block. A group keeps to one placement region (the bit-slice and
+soft-output fences), and its tie joins that region, since legalization
+would otherwise push it out of the fence. The tie cell goes to the middle
+of its loads and is legalized.
+Sixty microns is about three pitches of the registers (one register per
+19 um square on average), so a tie net stays in its neighbourhood, adds
+about 12 fF of wire against the 0.3 pF that the tie may drive, and holds a
+constant that nothing times. The shared ties and their nets are
+``dont_touch``, because repair after the tree would part them again, and
+sharing waits for the tree's own repair, which moves registers by up to
+tens of microns.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured by
+   * - ``core_clk`` register arrival spread at the slow corner, registers behind clock gates included
+     - 0.35 ns
+     - ``make grade-clock-tree-report``
+   * - hold buffers
+     - 600, each class explained
+     - ``make grade-hold-report``
+   * - hold slack of ``dec_*`` and ``sym_ready`` at the fast corner
+     - at least 0 and at most 0.260 ns, the largest of release 1.0
+     - ``make grade-clock-tree-report``
+   * - port skew
+     - as the limits
+     - sign-off
+   * - tie cells
+     - at most 8 loads, whose pins lie within a box of 60 um; about 1,270 in all against 2,398; the longest tie net reported
+     - ``make grade-ties``
+   * - standard-cell area, power
+     - 825,000 um2, 80.2 mW
+     - sign-off
+
+The clock gates' own clock pins are branch points of the tree: each leads
+its registers by the gate's delay and the subtree below it (about 1.4 ns).
+The report lists them apart and does not count them in the spread. No
+register has a planned lead, so the spread is taken over every register.
+Power has a margin of 0.04 mW over release 2.0 in the limits. The tree of
+a better balance costs clock power, and every hold buffer and tie cell
+taken out saves some, so power is read at sign-off after each layout.

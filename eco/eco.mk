@@ -16,7 +16,7 @@ RELEASE_VIEWS := $(FLOW_ROOT)/build/views_1_1
 FROZEN_SOURCES := design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
 
 .PHONY: eco-sources eco-synth eco-plan eco-layout eco-function eco-signoff-run eco-views-check \
-  eco-clock-tree-report eco-xcheck eco-equiv eco-scan-shift eco-reset-paths eco-picture
+  eco-clock-tree-report eco-hold-report eco-xcheck eco-equiv eco-scan-shift eco-reset-paths eco-picture
 
 # Patched copy of the frozen sources, with its own design.json
 $(ECO_DESIGN): $(ECO_PATCH) $(FROZEN_SOURCES)
@@ -91,6 +91,10 @@ eco-views-check:
 eco-clock-tree-report:
 	$(MAKE) --no-print-directory clock-tree-report ECO_RESULTS=$(RELEASE_RESULTS) VIEWS_DIR=$(RELEASE_VIEWS) \
 	  CLOCK_TREE_DIR=build/clock_tree_1_1
+
+eco-hold-report:
+	$(MAKE) --no-print-directory hold-report ECO_RESULTS=$(RELEASE_RESULTS) VIEWS_DIR=$(RELEASE_VIEWS) \
+	  HOLD_REPORT_DIR=build/hold_report_1_1
 
 eco-xcheck: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" XCHECK_DIR=build/tb/xcheck_1_1

@@ -10,15 +10,51 @@ export FLOW_SDC_FILE := $(SDC_FILE)
 export FOOTPRINT_TCL = $(FLOW_SCRIPT_DIR)/pins_from_def.tcl
 export PIN_SOURCE_DEF = $(FLOW_ROOT_DIR)/build/flow/results/ihp-sg13g2/madrone_tcd/eco/6_final.def
 
-# Clock tree: the 512x32 memories read ahead of their capture registers
-# A read at the slow corner takes up to 6.85 ns (single-port) and 7.03 ns (two-port) with 5% derate,
-# against 6.53 ns left of the period after uncertainty and the capture register's setup. The
-# capture registers are clocked later by a lead that covers the shortfall (0.32 and 0.50 ns) over
-# the 0.9 of it that sign-off credits. The paths that start at the capture registers have over
-# 1.4 ns to spare.
-export RAM_CLOCK_LEAD_ROLES = natural0 interleaved0 natural1 interleaved1 extrinsic0 extrinsic1
-export RAM_CLOCK_LEAD = natural0 0.4 interleaved0 0.4 natural1 0.4 interleaved1 0.4 extrinsic0 0.6 extrinsic1 0.6
-export RAM_LEAD_BUFFER = sg13g2_buf_2
+# Clock tree: every memory reads ahead of its capture registers
+# A read at the slow corner takes up to 6.85 ns (single-port 512x32) and 7.03 ns (two-port) with 5%
+# derate, against 6.53 ns left of the period after uncertainty and the capture register's setup.
+# Each memory's branch is tapped from the tree ahead of the register leaves, by a lead that covers
+# the shortfall (0.32 and 0.50 ns) over the 0.9 of it that sign-off credits; the 64x64 reads keep
+# 0.5 ns. The memories' address, data and enable inputs kept 3.5 ns and more in release 2.0 and give
+# up the lead. A buf_4 at the tapped net's driver carries the clock on, so that the tree's net takes
+# one small input and no long wire.
+export RAM_CLOCK_LEAD_ROLES = natural0 interleaved0 natural1 interleaved1 extrinsic0 extrinsic1 nii0 nii1
+export RAM_CLOCK_LEAD = natural0 0.4 interleaved0 0.4 natural1 0.4 interleaved1 0.4 extrinsic0 0.6 extrinsic1 0.6 nii0 0.5 nii1 0.5
+export RAM_CLOCK_LEAD_AT = memory
+export RAM_TAP_BUFFER = sg13g2_buf_4
+
+# Clock tree: register leaves at a slew of 0.13 ns
+# The tree builder's own aim put a buf_8 on most leaves and drew 9.7 mW of clock power. A slew aim of
+# 0.13 ns at the slow corner keeps every register's clock edge under the stage check's 0.15 ns
+# (typical edges stay under 0.1 ns against sign-off's 0.15 ns) for about 1 mW less.
+export CTS_ARGS = -sink_clustering_size 8 -max_slew 0.13
+
+# Clock tree: scan chains restitched in the order of the tree, so that shift neighbours share a
+# leaf or a close branch and need no hold delay between them
+export POST_TREE_TCL = $(FLOW_SCRIPT_DIR)/scan_tree_order.tcl
+
+# Clock tree: shared tie cells, once the tree stands and is repaired
+# Repair gives every constant input its own tie cell and merges only some of them again, and the
+# memories' constant pins keep one each. Ties are shared up to the kit's fanout limit of 8 within a
+# box of 60 um half-perimeter, about three register pitches, so that no tie net leaves its
+# neighbourhood. Sharing waits for the tree's repair, which parts shared ties and moves registers,
+# and keeps 5 um of the box in hand for the few microns that later repairs still move them.
+export POST_REPAIR_TCL = $(FLOW_SCRIPT_DIR)/tie_share.tcl
+export TIE_SHARE_FANOUT = 8
+export TIE_SHARE_DISTANCE = 55
+
+# Clock tree and global route: no hold margin
+# Hold is repaired to its margin once, on the routed database, with the repair's own extraction,
+# which read hold within 0.03 ns of sign-off's on the trials of release 2.1. That repair takes hold
+# below 0.05 ns as a miss and repairs it to 0.05 ns; the estimates before routing pad no further.
+export HOLD_SLACK_MARGIN = 0.0
+export ECO_HOLD_MARGIN = 0.05
+
+# Routed-database repair against the constraints as read on the routed tree
+# The repair read the tree stage's written constraints, whose port budgets count from the register
+# that stood at the mean clock arrival then. On the routed tree that register lay later than the
+# mean, and the repair padded the decision outputs with hold delay that sign-off did not need.
+export ECO_SDC_FROM_SOURCE = 1
 
 # Global route
 # Engine 1's soft-output unit sits north of the second extrinsic RAM and sends its words to the

@@ -1,4 +1,4 @@
-# Release 2.0: the 140 MHz speed grade of the release 1.1 function, in new base layers
+# The 140 MHz speed grade of the release 1.1 function, in new base layers (release 2.1)
 
 GRADE_DIR := build/grade_140
 GRADE_SOURCES := $(GRADE_DIR)/src
@@ -23,7 +23,7 @@ GRADE_PIN_SOURCE := build/flow/results/ihp-sg13g2/madrone_tcd/eco/6_final.def
 
 .PHONY: grade-sources grade-synth grade-place grade-grt grade-layout grade-function grade-signoff-run \
   grade-equiv grade-xcheck grade-views-check grade-clock-tree-report grade-scan-shift grade-reset-paths \
-  grade-spares grade-classes grade-picture liberty-tables port-paths
+  grade-spares grade-classes grade-picture grade-ties liberty-tables port-paths
 
 # Release 1.1 sources with the grade's own RTL changes, if any, and the grade's clocks
 $(GRADE_DESIGN): $(ECO_PATCH) $(GRADE_PATCHES) $(FROZEN_SOURCES) scripts/eco_design.py
@@ -51,6 +51,7 @@ GRADE_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) ECO_VARI
   FLOW_CONFIG=$(abspath $(GRADE_CONFIG)) FLOW_CONFIG_FILES="$(abspath flow/config.mk $(GRADE_CONFIG))" \
   FLOW_NETLIST=$(abspath $(GRADE_SYNTH_NETLIST)) FLOW_SDC=$(abspath $(GRADE_SDC)) \
   GRID_HOOK_FILES=$(abspath flow/scripts/spare_cells.tcl) \
+  CTS_HOOK_FILES="$(abspath flow/scripts/ram_clock_tap.tcl flow/scripts/scan_tree_order.tcl flow/scripts/tie_share.tcl)" \
   FLOORPLAN_HOOK_FILES="$(abspath flow/scripts/pins_from_def.tcl $(GRADE_PIN_SOURCE))"
 
 grade-place: $(GRADE_SYNTH_NETLIST) $(GRADE_PIN_SOURCE)
@@ -97,12 +98,21 @@ grade-views-check:
 	$(GRADE_FLOW) views-check VIEWS_FROM=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS) \
 	  ECO_DEF=$(GRADE_RESULTS)/6_final.def VIEWS_CHECK_SIGNOFF=$(GRADE_SIGNOFF_OUT) VIEWS_CHECK_WORK=build/views_check_140
 
+# The grade's clock and hold targets: the register spread and the clocks' offset at the slow corner,
+# the decision outputs' hold at the fast corner within release 1.0's range (0.210 to 0.260 ns,
+# build/clock_tree/fast.rpt), and the hold buffers
 grade-clock-tree-report:
 	$(MAKE) --no-print-directory clock-tree-report ECO_RESULTS=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS) \
-	  CLOCK_TREE_DIR=build/clock_tree_140 CLOCK_REPORT_SDC_FILE=$(GRADE_SDC)
+	  CLOCK_TREE_DIR=build/clock_tree_140 CLOCK_REPORT_SDC_FILE=$(GRADE_SDC) \
+	  CLOCK_SPREAD_MAX=0.35 CLOCK_OFFSET_MAX=0.1 OUTPUT_HOLD_SLACK_MIN=0 OUTPUT_HOLD_SLACK_MAX=0.260
+
+.PHONY: grade-hold-report
+grade-hold-report:
+	$(MAKE) --no-print-directory hold-report ECO_RESULTS=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS) \
+	  HOLD_REPORT_DIR=build/hold_report_140 HOLD_REPORT_SDC_FILE=$(GRADE_SDC) HOLD_BUFFERS_MAX=600
 
 grade-scan-shift:
-	@$(PYTHON) scripts/scan_shift.py --report $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/$(GRADE_VARIANT)/3_scan_chains.rpt \
+	@$(PYTHON) scripts/scan_shift.py --report $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/$(GRADE_VARIANT)/4_scan_chains.rpt \
 	  --simulator "$(SCAN_SIMULATOR)" --seed $(SCAN_SEED) --jobs $(SCAN_JOBS) \
 	  --netlist $(GRADE_RESULTS)/6_final.v --work $(SCAN_DIR)/grade_140
 
@@ -123,18 +133,20 @@ grade-reset-paths:
 
 # Layout picture with the spare clusters marked
 grade-picture: $(GRADE_RESULTS)/6_final.def
-	$(PYTHON) scripts/eco_picture.py --def $< --image $(FLOW_ROOT)/doc/images/release_2_0_spares.png \
+	$(PYTHON) scripts/eco_picture.py --def $< --image $(FLOW_ROOT)/doc/images/release_2_1_spares.png \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(VIEW_MACRO_LEFS) \
 	  --marked '^spare_'
 
-# Liberty views of releases 1.0, 1.1 and 2.0 side by side: the worst arc of each port group and
-# the clocks' minimum periods at every corner, and every 2.0 arc worse than 1.0's by over 50 ps
+# Liberty views of releases 1.0, 1.1 and 2.1 side by side: early and late clock-to-output and the
+# worst hold of each port group, the worst arc of each group and the clocks' minimum periods at every
+# corner, and every 2.1 arc worse than 1.0's by over 50 ps. The grade's views are labelled 2.1, since
+# the views issued with 2.0 lack the block's derates on clock-to-output.
 LIBERTY_TABLES_DIR := build/liberty_tables
 liberty-tables:
 	mkdir -p $(LIBERTY_TABLES_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	  $(PYTHON) scripts/compare_liberty.py --view 1.0=$(VIEWS_DIR)/madrone_tcd_$$corner.lib \
-	    --view 1.1=$(RELEASE_VIEWS)/madrone_tcd_$$corner.lib --view 2.0=$(GRADE_VIEWS)/madrone_tcd_$$corner.lib \
+	    --view 1.1=$(RELEASE_VIEWS)/madrone_tcd_$$corner.lib --view 2.1=$(GRADE_VIEWS)/madrone_tcd_$$corner.lib \
 	    --worse-ns 0.05 --rst $(LIBERTY_TABLES_DIR)/$$corner.rst > $(LIBERTY_TABLES_DIR)/$$corner.txt || exit 1; \
 	done
 
@@ -143,7 +155,7 @@ liberty-tables:
 PORT_PATHS_DIR := build/port_paths
 PORT_PATHS_RELEASES := 1.0:$(ECO_RESULTS):$(VIEWS_DIR):constraints/madrone_tcd_func.sdc \
   1.1:$(RELEASE_RESULTS):$(RELEASE_VIEWS):constraints/madrone_tcd_func.sdc \
-  2.0:$(GRADE_RESULTS):$(GRADE_VIEWS):$(GRADE_SDC)
+  2.1:$(GRADE_RESULTS):$(GRADE_VIEWS):$(GRADE_SDC)
 port-paths:
 	mkdir -p $(PORT_PATHS_DIR)
 	for corner in $(VIEW_CORNERS); do \
@@ -157,3 +169,8 @@ port-paths:
 	  done; \
 	done
 	@echo "port paths: $(PORT_PATHS_DIR)"
+
+# Tie cells of the final layout, held to the sharing limits
+grade-ties:
+	$(GRADE_FLOW) flow-ties FLOW_TIE_ODB=$(GRADE_RESULTS)/6_final.odb FLOW_TIE_REPORT=$(GRADE_REPORTS)/tie_cells.rpt \
+	  FLOW_TIE_LIMITS="TIE_REPORT_FANOUT_MAX=8 TIE_REPORT_SPAN_MAX=60"

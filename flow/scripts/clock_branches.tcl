@@ -3,6 +3,7 @@
 source $::env(FLOW_SCRIPT_DIR)/geometry.tcl
 
 set block [ord::get_db_block]
+set ::ram_capture_registers {}
 set branch_master [[ord::get_db] findMaster $::env(RAM_BRANCH_BUFFER)]
 if { $branch_master eq "NULL" } {
   utl::error FLW 1001 "Cell $::env(RAM_BRANCH_BUFFER) not found."
@@ -62,6 +63,30 @@ foreach {role prefix master_pattern orient} $::macro_roles {
     if { [[$register findITerm CLK] getNet] ne $source } {
       utl::error FLW 1004 "Capture register [plain_name [$register getName]] of $role is clocked apart from it."
     }
+  }
+
+  # A memory that reads ahead of its capture registers may take its lead at its own clock pins
+  # (RAM_CLOCK_LEAD_AT = memory): its branch then drives the clock pins alone, the tree is built to
+  # it as to any other branch, and cts_repair.tcl moves its input up the tree until the memory sees
+  # the clock the lead ahead of its capture registers, which stay on the tree with every other
+  # register.
+  if { $role in [env_or RAM_CLOCK_LEAD_ROLES {}] && [env_or RAM_CLOCK_LEAD_AT capture] eq "memory" } {
+    lassign [[lindex $clock_pins 0] getAvgXY] -> pin_x pin_y
+    set buffer [odb::dbInst_create $block $branch_master clock_branch_buffer_$role]
+    set net [odb::dbNet_create $block clock_branch_$role]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    foreach iterm $clock_pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    dict set ::ram_capture_registers $role [lmap register $registers { $register getName }]
+    utl::info FLW 1006 [format "Clock branch of %-12s drives %d clock pins; its %d capture registers stay on the tree." \
+      $role [llength $clock_pins] [llength $registers]]
+    continue
   }
 
   # Put the buffer at the middle of the capture registers

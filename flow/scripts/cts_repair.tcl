@@ -83,7 +83,13 @@ proc clock_pins_below { buffer } {
 # Delay the capture registers of each memory that must read ahead of them until they see the clock
 # the role's lead (RAM_CLOCK_LEAD) after the memory's clock pins. A read takes most of the period at
 # the slow corner, and the lead is taken from the paths that start at the capture registers.
-foreach role [env_or RAM_CLOCK_LEAD_ROLES {}] {
+set capture_lead_roles [env_or RAM_CLOCK_LEAD_ROLES {}]
+if { [env_or RAM_CLOCK_LEAD_AT capture] eq "memory" } {
+  # Take the lead at the memories' clock pins instead
+  set capture_lead_roles {}
+  source $::env(FLOW_SCRIPT_DIR)/ram_clock_tap.tcl
+}
+foreach role $capture_lead_roles {
   if { ![dict exists [env_or RAM_CLOCK_LEAD {}] $role] } {
     utl::error FLW 1018 "RAM_CLOCK_LEAD names no lead for $role."
   }
@@ -131,6 +137,11 @@ foreach role [env_or RAM_CLOCK_LEAD_ROLES {}] {
     utl::error FLW 1016 [format "%s: capture registers only %.3f ns behind the memory." $role $lead]
   }
 }
+
+# Scripts of the variant that work on the built tree
+foreach script [env_or POST_TREE_TCL {}] {
+  source $script
+}
 detailed_placement
 
 # Read the constraints again against the built tree, so that the port budgets count from the
@@ -143,6 +154,11 @@ report_clock_skew -hold
 
 # Repair setup and hold at both corners
 repair_timing_helper
+
+# Scripts of the variant that work on the repaired tree
+foreach script [env_or POST_REPAIR_TCL {}] {
+  source $script
+}
 detailed_placement
 check_placement -verbose
 global_connect

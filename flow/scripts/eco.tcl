@@ -5,9 +5,18 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_SCRIPT_DIR)/parasitics.tcl
 
 read_db $::env(ECO_INPUT_ODB)
-read_sdc $::env(ECO_INPUT_SDC)
+
+# With ECO_SDC_FROM_SOURCE the constraints are read from their source once the routed parasitics
+# are in, so that the port budgets count from the registers' mean clock arrival on the routed tree
+# and not from the reference register that the tree stage chose
+set from_source [expr { [info exists ::env(ECO_SDC_FROM_SOURCE)] && $::env(ECO_SDC_FROM_SOURCE) eq "1" }]
+if { !$from_source } {
+  read_sdc $::env(ECO_INPUT_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
+if { !$from_source } {
+  set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 file mkdir $::env(RESULTS_DIR)
 
@@ -20,8 +29,16 @@ proc read_routed_parasitics { } {
   }
 }
 
-# Count what sign-off would fail: setup, hold, slew, capacitance and fanout
+# Count what sign-off would fail: setup, hold, slew, capacitance and fanout. With a hold margin of
+# its own (ECO_HOLD_MARGIN) the repair also takes hold below that margin as a miss.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_floor 0.0
+if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" } {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+  set hold_floor [expr { $hold_margin * 1e-9 }]
+}
 proc timing_misses { } {
+  global hold_floor
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set slew [sta::max_slew_violation_count]
@@ -29,10 +46,14 @@ proc timing_misses { } {
   set fanout [sta::max_fanout_violation_count]
   utl::info FLW 1050 [format "Setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d fanout misses." \
     [expr { $setup * 1e9 }] [expr { $hold * 1e9 }] $slew $capacitance $fanout]
-  return [expr { ($setup < 0) + ($hold < 0) + $slew + $capacitance + $fanout }]
+  return [expr { ($setup < 0) + ($hold < $hold_floor) + $slew + $capacitance + $fanout }]
 }
 
 read_routed_parasitics
+if { $from_source } {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC_FILE)
+}
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 if { [timing_misses] == 0 } {
@@ -65,7 +86,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Buffer the hold ends that repair left, one delay cell before each failing pin
 set stubborn 0
