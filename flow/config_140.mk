@@ -56,6 +56,14 @@ export ECO_HOLD_MARGIN = 0.05
 # mean, and the repair padded the decision outputs with hold delay that sign-off did not need.
 export ECO_SDC_FROM_SOURCE = 1
 
+# Routed-database repair: weak drivers on the paths within the setup margin
+# Repair left a221oi, nand3 and a22oi gates of drive 1, which the kit offers in no other strength,
+# driving 90 to 100 fF with edges of 1.2 to 1.9 ns on the path from the control unit into engine 0's
+# backward state metrics, and sign-off read it 0.03 ns short. A gate on such a path with an output
+# edge over 0.6 ns takes its next drive strength, or a buf_4 at its output.
+export ECO_WEAK_SLEW = 0.6
+export ECO_WEAK_BUFFER = sg13g2_buf_4
+
 # Global route
 # Engine 1's soft-output unit sits north of the second extrinsic RAM and sends its words to the
 # crossbar south of it, past the RAM's west edge. Timing repair at 7.142 ns sizes that bus up, and

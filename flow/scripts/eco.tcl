@@ -64,6 +64,10 @@ if { [timing_misses] == 0 } {
   exit
 }
 
+proc to_microns_eco { value } {
+  return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
 # The pins of every routed net, with their places, to find the nets that the repair touches
 proc net_pins { } {
   set pins {}
@@ -86,6 +90,56 @@ remove_fillers
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# Strengthen the weak drivers that repair left on the paths within the setup margin. With
+# ECO_WEAK_SLEW set, every gate on such a path whose output edge is slower than that many ns takes
+# the next drive strength of its own function, or, where the kit has none, a buffer at its output
+# that drives the net on.
+proc stronger_cell { cell_name } {
+  if { ![regexp {^(.*_)(\d+)$} $cell_name -> stem drive] } {
+    return ""
+  }
+  foreach next [list [expr { $drive * 2 }] [expr { $drive * 4 }]] {
+    set found [get_lib_cells -quiet */$stem$next]
+    if { [llength $found] > 0 } {
+      return [get_name [lindex $found 0]]
+    }
+  }
+  return ""
+}
+if { [info exists ::env(ECO_WEAK_SLEW)] && $::env(ECO_WEAK_SLEW) ne "" } {
+  set strengthened {}
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(SETUP_SLACK_MARGIN) -group_path_count 200 \
+                  -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+      set inst [get_full_name [get_property $pin instance]]
+      if { $slew < $::env(ECO_WEAK_SLEW) || $inst in $strengthened || [string match clk* $inst] } {
+        continue
+      }
+      set cell [get_name [get_property [get_cells $inst] liberty_cell]]
+      set stronger [stronger_cell $cell]
+      if { $stronger ne "" } {
+        replace_cell $inst $stronger
+        set done "$cell to $stronger"
+      } else {
+        set db_inst [$block findInst $inst]
+        lassign [$db_inst getLocation] x y
+        insert_buffer -buffer_cell $::env(ECO_WEAK_BUFFER) -net [get_nets -of_objects $pin] \
+          -location [list [to_microns_eco $x] [to_microns_eco $y]] -buffer_name eco_drive -net_name eco_drive_net
+        set done "$cell buffered by $::env(ECO_WEAK_BUFFER)"
+      }
+      lappend strengthened $inst
+      utl::info FLW 1054 [format "%s: %s, output edge %.3f ns." $inst $done $slew]
+    }
+  }
+  utl::info FLW 1055 "Strengthened [llength $strengthened] weak drivers on paths within the setup margin."
+}
+
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Buffer the hold ends that repair left, one delay cell before each failing pin

@@ -170,6 +170,11 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
     set tail [$out_buffer findITerm A]
     $tail disconnect
     $tail connect $head
+
+    # Keep the port buffers at their pins: a chain now starts and ends far from its ports, and
+    # repair would otherwise move a port's buffer toward the chain and leave the pin on a long net
+    $in_buffer setDoNotTouch 1
+    $out_buffer setDoNotTouch 1
     lassign [inst_xy $out_buffer] x y
     set wire [expr { $wire + abs($x - $last_x) + abs($y - $last_y) }]
     puts $report [format "%-6d %-10s %7d %10.0f  %s .. %s" $chain_index $clock [llength $flops] $wire \
