@@ -1050,3 +1050,76 @@ and in place):
      - ``spare_c7_r4``
      - 1,841.28
      - 1,084.86
+
+Release 2.1: the 140 MHz grade laid out again
+---------------------------------------------
+
+Release 2.1 replaces release 2.0 as the 140 MHz grade. It has the same
+function, clocks, budgets and abstract as release 2.0, and the same 40
+spare clusters at the same places: sign-off's ``frozen`` check compares
+it with the release 1.0 final DEF as before. Inside, the clock tree, the
+hold repair, the scan chains and the tie cells are new (``specification.rst``,
+Release 2.1). Release 2.0 stays buildable from its tag ``v2.0``. Take the
+views from ``build/views_140/`` of a release 2.1 build; the views issued
+with 2.0 are superseded (see Views issued with releases 1.0, 1.1 and 2.0).
+
+Clocks
+~~~~~~
+
+Every SRAM now sees the clock ahead of the registers that capture its read
+data, by 0.45 to 0.57 ns (single-port 512x32), 0.91 ns (two-port) and 0.53
+to 0.75 ns (64x64) at the slow corner with estimated wires (the tree
+stage's figures). The capture registers hang on the tree with every other
+register, so the register arrivals spread less than in 2.0. ``ctl_clk``
+passes a chain of 13 ``sg13g2_buf_1`` before its tree. The table gives the
+latency from each clock pin to its sinks (``make grade-clock-tree-report``
+on commit af85865, runs/020).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - sinks
+     - slow, min to max
+     - slow skew
+     - fast, min to max
+     - fast skew
+   * - ``core_clk``
+     - 7,399 flip-flops
+     - 1.793 to 2.089 ns
+     - 0.296 ns
+     - 0.735 to 0.890 ns
+     - 0.155 ns
+   * - ``core_clk``
+     - 10 SRAM clock pins
+     - 0.976 to 1.388 ns
+     - 0.412 ns
+     - 0.406 to 0.588 ns
+     - 0.182 ns
+   * - ``ctl_clk``
+     - 135 flip-flops
+     - 1.909 to 1.919 ns
+     - 0.011 ns
+     - 0.794 to 0.802 ns
+     - 0.007 ns
+
+The mean ``ctl_clk`` register arrival lies 0.020 to 0.034 ns before the
+mean ``core_clk`` register arrival at the three corners. The decision
+outputs and ``sym_ready`` keep 0.207 to 0.246 ns of hold slack at the fast
+corner against the zero minimum output delay, within release 1.0's 0.210
+to 0.260 ns, where release 2.0 kept 0.320 to 0.358 ns: they change up to
+0.1 ns earlier after the clock than in 2.0.
+
+Scan
+~~~~
+
+The chains are restitched in the order of the clock tree, so their
+members and order differ from release 2.0, and a test program written for
+the 2.0 chains does not apply. The lengths are as before: seven
+``core_clk`` chains of 1,057 flip-flops and one ``ctl_clk`` chain of 135.
+The flow's chain report (``4_scan_chains.rpt`` of the ``grade_140``
+variant) names each chain's first and last flip-flop, and ``make
+grade-scan-shift`` shifts every chain of the final netlist. The scan pins
+keep their buffers at the pins; a chain's first and last flip-flops now
+lie up to about 1.3 mm from its pins, which the buffers drive. The spare
+flip-flops are still on no chain.

@@ -1374,6 +1374,26 @@ constant that nothing times. The shared ties and their nets are
 sharing waits for the tree's own repair, which moves registers by up to
 tens of microns.
 
+Routed repair
+~~~~~~~~~~~~~
+
+The repair of the routed database reads the constraints from their source
+once the routed parasitics are in, so that the port budgets count from the
+registers' mean clock arrival on the routed tree, as sign-off does. The
+tree stage's written constraints fix the reference register where it stood
+then, and on a trial that register lay later than the mean after routing,
+so the repair padded the decision outputs. The repair also strengthens the
+weak drivers that timing repair leaves on paths within the setup margin:
+the kit has the ``a221oi``, ``a22oi``, ``nand3`` and ``o21ai`` gates in
+drive 1 only, and on the first 2.1 layout two of them drove about 95 fF
+with edges of 1.2 to 1.9 ns on the path from ``u_control`` into engine 0's
+backward state metrics, which sign-off read 0.029 ns short. Every gate on
+such a path whose output edge is slower than 0.6 ns takes its next drive
+strength, or a ``sg13g2_buf_4`` at its output where the kit has none. The
+scan port buffers are ``dont_touch`` once the chains are restitched, since
+repair moved one of them 1.3 mm toward its chain and left the pin on a
+long net.
+
 Targets
 ~~~~~~~
 

@@ -180,3 +180,12 @@ otherwise; an empty cell was not measured in that run.
      - 0
      - 0 (main and extra rules)
      - 839,196 (2.0)
+   * - `019 <019_release_2_1_closure.rst>`_
+     - 6a1c2c7 to af85865
+     - trace of release 2.0, then 14 layouts of the 140 MHz grade to the routed repair; sign-off of 6b475a9 failed setup by 0.029 ns
+     - +0.151 (af85865, sign-off)
+     - 0
+     - +0.070
+     - 0
+     -
+     - 816,525 (af85865)
