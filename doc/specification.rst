@@ -1416,7 +1416,7 @@ Targets
      - as the limits
      - sign-off
    * - tie cells
-     - at most 8 loads, whose pins lie within a box of 60 um; about 1,270 in all against 2,398; the longest tie net reported
+     - at most 8 loads, whose pins lie within a box of 60 um; about 1,320 in all against 2,398; the longest tie net reported
      - ``make grade-ties``
    * - standard-cell area, power
      - 825,000 um2, 80.2 mW
