@@ -207,40 +207,40 @@ timer on the release 2.0 layout and on the first 2.1 trial layout.
      - high
      - The shared ties and their nets are ``dont_touch``; the memories' pins are shared like any other load; a group keeps to one placement region and its tie joins it; the tie report judges every tie net's box with the tie itself, and the plan states the tie count.
      - ``make grade-ties`` and sign-off ``goals`` (cell area) on the grade
-     - open until the release run
+     - passed: 1,321 tie cells, the largest group of loads 57.3 um (``make grade-ties``), and 816,525 um2 of cells in sign-off ``goals`` (runs/020)
    * - DR-31
      - Release 2.1 plan: the tree-order stitch dropped the rule that every chain ends on a register without a clear. On the first trial chain 1 ended on ``u_engine0.u_sequencer.next_top[5]``, whose clear the core reset drives through the scan bypass, and the reset-path check failed in ``shift``.
      - high
      - The stitch moves the nearest register without a clear to the end of each chain, and the plan states the rule.
      - ``make grade-reset-paths`` (``shift``) and ``make grade-scan-shift``
-     - open until the release run
+     - passed: every chain ends on a register without a clear; ``grade-reset-paths`` in both modes and ``grade-scan-shift`` passed (runs/020)
    * - DR-32
      - Release 2.1 plan: the spread target counted the clock gates' own clock pins, which lead their registers by design (1.603 ns on the first trial against 0.315 ns over the registers), and neither grade report target passed a limit, so nothing was judged.
      - medium
      - The spread is judged over the registers, the gates shown apart; ``grade-clock-tree-report`` and ``grade-hold-report`` pass the limits.
      - ``make grade-clock-tree-report grade-hold-report``
-     - open until the release run
+     - passed: register spread 0.296 ns at the slow corner and 196 hold buffers, both judged by the grade targets (runs/020)
    * - DR-33
      - Release 2.1 plan: "within or below 0.20 to 0.25 ns" accepts a hold miss, and release 1.0 itself measures 0.210 to 0.260 ns. The first trial gave 0.264 to 0.300 ns, padded by 45 hold buffers that the 0.1 ns margin of the tree and global-route repairs put on the 19 outputs.
      - medium
      - The target is at least 0 and at most 0.260 ns. The tree and global-route repairs take no hold margin, and the routed repair takes hold under 0.05 ns as a miss and repairs it to 0.05 ns with its own extraction.
      - ``make grade-clock-tree-report`` (fast corner)
-     - open until the release run
+     - passed: 0.207 to 0.246 ns at the fast corner, judged by ``grade-clock-tree-report`` (runs/020)
    * - DR-34
      - Release 2.1 plan: the NII reads lived on an unplanned lead. On the first trial the nii0 macro's clock arrived 0.67 ns before its capture registers three branch levels lower, and the read kept +0.565 ns only through it (5.536 ns access, 0.97 ns in two repair buffers, 0.443 ns setup); a balanced branch would miss by about 0.1 ns.
      - medium
      - The NII memories take a planned lead of 0.5 ns at their clock pins like the 512x32 memories, and their capture registers join the tree.
      - the tree stage's lead figures and sign-off ``slack`` on the memory reads
-     - open until the release run
+     - passed: leads of 0.746 and 0.526 ns on nii0 and nii1 at the tree stage (runs/019), every memory read meets setup in sign-off (runs/020)
    * - DR-35
      - Release 2.1 plan: three statements were wrong. The scan nets are timed in ``func`` too (2.143 ns against ``core_clk``), not only in ``shift``; hold into the 512x32 macros bound at the fast corner on the trial (0.141 to 0.182 ns), not at the slow one; the lead has no upper bound (the two-port macros came out 0.81 ns ahead).
      - low
      - The plan states the ``func`` budget of the scan ports and the unbounded lead, and no longer says where the memories' hold binds.
      - sign-off ``slack`` on the grade (scan ports in ``func``, memory hold)
-     - open until the release run
+     - passed: the plan states the three points, and sign-off ``slack`` passes in both modes at every corner (runs/020)
    * - DR-36
      - Release 2.1 plan: the power goal leaves 0.04 mW over release 2.0. On the first trial the tree cost about 0.31 mW more (503 ``buf_8`` leaves against 64), which the hold buffers and repair buffers taken out only just paid for.
      - medium
      - Power is read at sign-off on every trial layout; the tree's leaves are built to a slew aim of 0.13 ns, which took clock power from 9.70 to 8.49 mW.
      - sign-off ``power`` and ``goals`` on the grade
-     - open until the release run
+     - passed: 79.238 mW in sign-off ``goals``, of which 8.70 mW clock (runs/020)

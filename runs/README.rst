@@ -189,3 +189,12 @@ otherwise; an empty cell was not measured in that run.
      - 0
      -
      - 816,525 (af85865)
+   * - `020 <020_release_2_1_signoff.rst>`_
+     - af85865 (2abe571 for the grade's record)
+     - release-bar sign-off of releases 1.0, 1.1 and 2.1 from a fresh clone, PASS for all three; extra DRC rules on the 2.1 layout
+     - +0.151 (2.1)
+     - 0
+     - +0.070 (2.1)
+     - 0
+     - 0 (main and extra rules)
+     - 816,525 (2.1)
