@@ -131,6 +131,12 @@ From sign-off's report unless a row names a project target.
    * - mean ``ctl_clk`` register arrival less ``core_clk``, slow
      - -0.025 ns
      - +0.015 ns
+   * - latest and earliest ``core_clk`` groups at slow, by unit, mean arrival (the units' minimum includes their row gates)
+     - ``u_engine0.u_alpha_buffer`` 1.987 ns and ``u_engine0.u_gamma_buffer`` 1.981 ns; ``u_symbol_ram_natural0`` 1.818 ns and ``u_symbol_ram_interleaved0`` 1.821 ns
+     - ``u_engine0.u_gamma_buffer`` 2.281 ns; ``u_output``, ``u_load``, ``u_control``, ``u_crossbar`` 1.83 to 1.86 ns
+   * - utilization (``scripts/check_floorplan.tcl`` in ``grade-layout``)
+     - 56.7% (cells 816,525 um2 and macros 721,158 um2 in a core of 2,712,356 um2)
+     - 57.3%
 
 Extra DRC rules and the record
 ------------------------------
