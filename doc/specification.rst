@@ -830,7 +830,7 @@ together in Verilator.
    * - ``test=reset_output``
      - ``core_rst_n`` alone while decisions are sent, and ``ctl_rst_n`` alone while a frame loads
 
-The release 1.1 bench (in ``eco/release_1_1.patch``) keeps these twelve
+The release 1.1 bench (in ``eco/release_1_1_bench.patch``) keeps these twelve
 runs. Five of them go on to a test of the framing-error flag after their
 own (``+then=``), so that every release 1.0 test still runs and the count
 stays at twelve.
@@ -979,8 +979,9 @@ ECO
 
 The frozen RTL and layout scripts stay as they are, so ``make`` still
 rebuilds the release 1.0 database unchanged. The release 1.1 change is a
-patch, ``eco/release_1_1.patch``, to the RTL, the testbench and
-``design.json``, which ``make`` applies to a copy in ``build/eco/src``.
+patch to the RTL, ``eco/release_1_1.patch``, and one to the testbench and
+``design.json``, ``eco/release_1_1_bench.patch``, which ``make`` applies
+in that order to a copy in ``build/eco/src``.
 ``eco/eco.mk`` holds the steps.
 
 .. list-table::

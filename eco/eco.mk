@@ -1,6 +1,7 @@
 # Release 1.1: framing-error interrupt, as a functional ECO on the release 1.0 block
 
-ECO_PATCH := eco/release_1_1.patch
+# RTL change, then the testbench runs that check it
+ECO_PATCHES := eco/release_1_1.patch eco/release_1_1_bench.patch
 ECO_DIR := build/eco
 ECO_SOURCES := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
@@ -19,11 +20,11 @@ FROZEN_SOURCES := design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
   eco-clock-tree-report eco-hold-report eco-xcheck eco-equiv eco-scan-shift eco-reset-paths eco-picture
 
 # Patched copy of the frozen sources, with its own design.json
-$(ECO_DESIGN): $(ECO_PATCH) $(FROZEN_SOURCES)
+$(ECO_DESIGN): $(ECO_PATCHES) $(FROZEN_SOURCES)
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	cp -a design.json rtl tb $(ECO_SOURCES)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $(ECO_PATCH)
+	for file in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$file || exit 1; done
 	$(PYTHON) scripts/eco_design.py $(ECO_SOURCES)/design.json $(ECO_SOURCES) $@
 
 eco-sources: $(ECO_DESIGN)

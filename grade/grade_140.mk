@@ -26,12 +26,11 @@ GRADE_PIN_SOURCE := build/flow/results/ihp-sg13g2/madrone_tcd/eco/6_final.def
   grade-spares grade-classes grade-picture grade-ties liberty-tables port-paths
 
 # Release 1.1 sources with the grade's own RTL changes, if any, and the grade's clocks
-$(GRADE_DESIGN): $(ECO_PATCH) $(GRADE_PATCHES) $(FROZEN_SOURCES) scripts/eco_design.py
+$(GRADE_DESIGN): $(ECO_PATCHES) $(GRADE_PATCHES) $(FROZEN_SOURCES) scripts/eco_design.py
 	rm -rf $(GRADE_SOURCES)
 	mkdir -p $(GRADE_SOURCES)
 	cp -a design.json rtl tb $(GRADE_SOURCES)/
-	patch -p1 --no-backup-if-mismatch -d $(GRADE_SOURCES) < $(ECO_PATCH)
-	for file in $(GRADE_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(GRADE_SOURCES) < $$file || exit 1; done
+	for file in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(GRADE_SOURCES) < $$file || exit 1; done
 	$(PYTHON) scripts/eco_design.py $(GRADE_SOURCES)/design.json $(GRADE_SOURCES) $@ \
 	  --clock core_clk=$(GRADE_CORE_PERIOD) --clock ctl_clk=$(GRADE_CTL_PERIOD) \
 	  --flow-config $(GRADE_CONFIG) --flow-sdc $(GRADE_SDC)
