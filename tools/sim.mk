@@ -22,7 +22,7 @@ SIM_LIBRARIES := \
   $(CELL_MODEL_DIR)/sg13g2_udp.v \
   $(CELL_MODEL_DIR)/sg13g2_stdcell.v
 
-.PHONY: xcheck
+.PHONY: xcheck bench-faults
 
 # Four-state simulation from reset: no control output may be X or Z
 xcheck:
@@ -38,3 +38,17 @@ xcheck:
 
 # Gate-level scan shift simulation (tb/scan/scan.mk)
 SCAN_SIMULATOR = $(POPPY) verilate
+
+# Wrong RTL versions in tb/faults, each built with its release's patches and run against the bench. A fault passes
+# only when every run that its header names fails with the expected text. BENCH_FAULTS_BENCH_1_0 (or _1_1) swaps in
+# another bench.
+BENCH_FAULTS ?= $(sort $(wildcard tb/faults/*.patch))
+BENCH_FAULTS_JOBS ?= 4
+BENCH_FAULTS_DIR ?= build/bench_faults
+BENCH_FAULTS_BENCH_1_0 ?=
+BENCH_FAULTS_BENCH_1_1 ?=
+
+bench-faults:
+	$(PYTHON) tools/bench_faults.py --simulator $(POPPY) --jobs $(BENCH_FAULTS_JOBS) --work $(BENCH_FAULTS_DIR) \
+	  $(addprefix --library ,$(SIM_LIBRARIES)) $(if $(BENCH_FAULTS_BENCH_1_0),--bench-1-0 $(BENCH_FAULTS_BENCH_1_0)) \
+	  $(if $(BENCH_FAULTS_BENCH_1_1),--bench-1-1 $(BENCH_FAULTS_BENCH_1_1)) $(BENCH_FAULTS)
