@@ -4,6 +4,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 -include tb/scan/scan.mk
+include tb/proofs/proofs.mk
 include eco/eco.mk
 include grade/grade_140.mk
 
@@ -12,13 +13,16 @@ SIGNOFF_CONFIG := signoff/madrone_tcd.toml
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci model-test cases signoff-function early signoff signoff-layout signoff-run reset-paths reset-paths-routed \
+.PHONY: help ci model-test cases unit-tests signoff-function early signoff signoff-layout signoff-run reset-paths reset-paths-routed \
   views-check views-check-layout views-check-timing clock-tree-report cell-counts clean
 
 help:
 	@echo "make ci               the CI steps (model, bench, synthesis, equivalence, flow to placement, checks)"
 	@echo "make model-test       the reference model's tests"
 	@echo "make cases            regenerate tests/cases from the model"
+	@echo "make unit-tests       the unit testbenches (tb/unit)"
+	@echo "make bench-faults     wrong RTL versions (tb/faults), each of which a testbench run must catch"
+	@echo "make proofs           proofs that surviving mutants change no output (proofs-bad: their bad inputs)"
 	@echo "make synth            synthesis"
 	@echo "make flow-ci          layout through placement repair, with its checks"
 	@echo "make signoff          every stage to GDS, the ECO, the views, the whole sign-off run and own checks"
@@ -36,6 +40,10 @@ model-test:
 
 cases:
 	$(PYTHON) model/generate_cases.py
+
+# Unit testbenches of the units around the engines
+unit-tests:
+	PDK_ROOT=$(PDK_ROOT) tb/unit/run_unit_tb.sh
 
 # Sign-off groups that need only the sources
 signoff-function:
@@ -161,7 +169,7 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(RECORD) $(RELEASE) --out build/signoff/full
 
 # Rebuild everything from a clean checkout and sign it off, with the project's own checks
-SIGNOFF_STEPS := model-test signoff-layout signoff-run views-check clock-tree-report hold-report cell-counts \
+SIGNOFF_STEPS := model-test unit-tests bench-faults proofs proofs-bad signoff-layout signoff-run views-check clock-tree-report hold-report cell-counts \
   scan-shift-routed reset-paths-routed xcheck equiv \
   eco-layout eco-signoff-run eco-views-check eco-clock-tree-report eco-hold-report eco-scan-shift eco-reset-paths \
   eco-xcheck eco-equiv \
@@ -171,7 +179,7 @@ signoff:
 	LOG_DIR=build/signoff/logs scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 # What CI runs on every landing
-CI_STEPS := model-test signoff-function synth equiv flow-ci equiv-flow scan-shift reset-paths early xcheck \
+CI_STEPS := model-test unit-tests bench-faults proofs proofs-bad signoff-function synth equiv flow-ci equiv-flow scan-shift reset-paths early xcheck \
   eco-function eco-xcheck grade-function
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

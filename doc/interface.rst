@@ -330,7 +330,7 @@ rising edges of its own clock, because a shorter pulse may be missed.
    * - event
      - outcome
    * - ``core_rst_n`` low alone
-     - the frame in progress is dropped; ``sym_ready``, ``dec_valid`` and ``dec_last`` are low from the third core_clk edge after the pin falls until the third core_clk edge after it rises, the first at which they leave their reset values; a symbol or decision beat transferred at the third edge after the pin falls belongs to the dropped frame; ``STATUS`` reads ``busy = 0``, ``frame_done = 0``, ``sym_error = 0``; ``FRAME_COUNT`` and ``ERROR_COUNT`` read zero. The reset never sets ``sym_error``. If the source goes on with the rest of the dropped frame after the release, those symbols are a new frame whose ``sym_last`` is misplaced, which counts as a framing error and sets ``sym_error``. The control domain and its registers are unaffected. A W1C of ``frame_done`` or ``sym_error`` accepted during the reset, or in progress and not yet taken by the core when the reset comes, waits for the core. The core takes it at the third core_clk edge after the pin rises, the first at which it leaves reset, and ``s_axi_bvalid`` rises at the first ctl_clk edge after that. The reset has already cleared both flags, so the write clears nothing that an event after the release sets. A read of ``STATUS`` accepted while the write waits returns the flags as the core holds them, which is 0 for both from the third core_clk edge after the pin falls until an event after the release sets one.
+     - the frame in progress is dropped; ``sym_ready``, ``dec_valid`` and ``dec_last`` are low from the third core_clk edge after the pin falls until the third core_clk edge after it rises, the first at which they leave their reset values; a symbol or decision beat transferred at the third edge after the pin falls belongs to the dropped frame; ``STATUS`` reads ``busy = 0``, ``frame_done = 0``, ``sym_error = 0``; ``FRAME_COUNT`` and ``ERROR_COUNT`` read zero. The reset never sets ``sym_error``. If the source goes on with the rest of the dropped frame after the release, those symbols are a new frame whose ``sym_last`` is misplaced, which counts as a framing error and sets ``sym_error``. The control domain and its registers are unaffected. A W1C of ``frame_done`` or ``sym_error`` accepted during the reset, or in progress and not yet taken by the core when the reset comes, waits for the core. The core takes it at the third core_clk edge after the pin rises, the first at which it leaves reset, or at edge 5 of the table above if that is later, and ``s_axi_bvalid`` rises at the first ctl_clk edge after that. The reset has already cleared both flags, so the write clears nothing that an event after the release sets. A read of ``STATUS`` accepted while the write waits returns the flags as the core holds them, which is 0 for both from the third core_clk edge after the pin falls until an event after the release sets one.
    * - ``ctl_rst_n`` low alone
      - every AXI ready and valid and ``irq`` is low from the third ctl_clk edge after the pin falls until the third ctl_clk edge after it rises; ``CTRL`` and ``SCRATCH`` return to zero, so the core finishes the frame in progress (load, decode and output) and then accepts no new frame; ``frame_done``, ``sym_error``, ``FRAME_COUNT``, ``ERROR_COUNT`` and the ``busy`` bits are held by the core and survive, and a framing error during the reset sets ``sym_error`` as usual; ``irq`` stays low after release because ``irq_enable`` and ``error_irq_enable`` are clear. An AXI transaction in flight when the reset is asserted is dropped without a response. A W1C in flight is then dropped too, and the core has cleared its flags only if the request reached it before the reset (core_clk edge 5 of the table above).
    * - first cycle after release

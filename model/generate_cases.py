@@ -28,19 +28,27 @@ FRAMES = [
     ("frame08", None, None, "zero"),
     ("frame09", 109, 5.0, "channel"),
     ("frame10", 330, 7.0, "crossing"),
+    ("frame11", 528, 7.0, "crossing_wide"),
 ]
 
-# positions of the crossing frame's hard and weak stretches, both ends included
-CROSSING_HARD = (512, 543)
-CROSSING_WEAK = (488, 511)
-CROSSING_WEAK_DB = 1.0
+# stretches of the crossing frames: hard positions and weak positions (both ends included), weak Es/N0 in dB
+CROSSING_STRETCHES = {
+    "crossing": ((512, 543), (488, 511), 1.0),
+    "crossing_wide": ((512, 543), (480, 511), 0.0),
+}
+
+
+def stretches_text(construction):
+    hard, weak, weak_db = CROSSING_STRETCHES[construction]
+    return f"hard metrics on {hard[0]} to {hard[1]}, {weak_db:.1f} dB on {weak[0]} to {weak[1]}"
+
 
 CONSTRUCTIONS = {
     "hard": "noiseless, hard metrics",
     "spread": "hard metrics, states 0 and 7",
     "zero": "every metric zero",
-    "crossing": f"hard metrics on {CROSSING_HARD[0]} to {CROSSING_HARD[1]}, "
-                f"{CROSSING_WEAK_DB:.1f} dB on {CROSSING_WEAK[0]} to {CROSSING_WEAK[1]}",
+    "crossing": stretches_text("crossing"),
+    "crossing_wide": stretches_text("crossing_wide"),
 }
 
 
@@ -61,20 +69,21 @@ def spread_frame():
     return values, [model.hard_metrics(label) for label in model.labels(values)]
 
 
-def crossing_frame(seed, es_n0_db):
+def crossing_frame(seed, es_n0_db, construction):
     # Send hard metrics just after position 512, so that engine 1's backward metrics at its
     # first offset spread wide, and a weak channel over engine 0's last window, whose
     # decisions then lean on the crossing word B[0] that carries those metrics.
+    hard, weak_positions, weak_db = CROSSING_STRETCHES[construction]
     rng = random.Random(seed)
     values = model.random_values(rng)
     frame_labels = model.labels(values)
     received = model.transmit(frame_labels, es_n0_db, rng)
-    weak = model.transmit(frame_labels, CROSSING_WEAK_DB, rng)
+    weak = model.transmit(frame_labels, weak_db, rng)
     symbols = []
     for n, label in enumerate(frame_labels):
-        if CROSSING_HARD[0] <= n <= CROSSING_HARD[1]:
+        if hard[0] <= n <= hard[1]:
             symbols.append(model.hard_metrics(label))
-        elif CROSSING_WEAK[0] <= n <= CROSSING_WEAK[1]:
+        elif weak_positions[0] <= n <= weak_positions[1]:
             symbols.append(model.quantize(weak[n]))
         else:
             symbols.append(model.quantize(received[n]))
@@ -90,8 +99,8 @@ def build(seed, es_n0_db, construction):
         return spread_frame()
     if construction == "zero":
         return None, [[0] * 8 for _ in range(model.FRAME_SYMBOLS)]
-    if construction == "crossing":
-        return crossing_frame(seed, es_n0_db)
+    if construction in CROSSING_STRETCHES:
+        return crossing_frame(seed, es_n0_db, construction)
     raise ValueError(f"unknown construction {construction}")
 
 
@@ -100,6 +109,8 @@ def write_lines(path, lines):
 
 
 def readme(rows, window, overall):
+    hard, weak, weak_db = CROSSING_STRETCHES["crossing"]
+    wide_hard, wide_weak, wide_weak_db = CROSSING_STRETCHES["crossing_wide"]
     lines = [
         "Test cases",
         "==========",
@@ -123,8 +134,8 @@ def readme(rows, window, overall):
         "labels over an AWGN channel and quantized to distance metrics by the model's channel.",
         "The seed starts the model's random generator. frame04 and frame05 differ in seed and",
         "Es/N0 for back-to-back runs, and frame09 is sent at an Es/N0 where decoding does not",
-        "converge. frame10 is sent the same way with two stretches changed, and the other frames",
-        "are built as follows:",
+        "converge. frame10 and frame11 are sent the same way with two stretches changed, and the",
+        "other frames are built as follows:",
         "",
         "* frame06: random values, distance 0 on the sent label and 15 on every other, which",
         "  drives the extrinsics into saturation.",
@@ -133,14 +144,20 @@ def readme(rows, window, overall):
         "  and in state 7 over the second, so the transition sums reach their most negative and",
         "  most positive values of these frames at the largest spreads.",
         "* frame08: every metric zero, so every comparison ties and every decision is 0.",
-        f"* frame10: hard metrics on positions {CROSSING_HARD[0]} to {CROSSING_HARD[1]} and a "
-        f"{CROSSING_WEAK_DB:.1f} dB channel on",
-        f"  positions {CROSSING_WEAK[0]} to {CROSSING_WEAK[1]}. The hard stretch spreads engine 1's "
+        f"* frame10: hard metrics on positions {hard[0]} to {hard[1]} and a "
+        f"{weak_db:.1f} dB channel on",
+        f"  positions {weak[0]} to {weak[1]}. The hard stretch spreads engine 1's "
         "backward metrics at its first",
         "  offset in constituent 0, which the crossing word B[0] carries to engine 0's last window",
         "  one iteration later. The weak stretch covers that window and the end of the one before",
         "  it, so that the frame stops just short of convergence and small errors in B[0] can reach",
         "  its decisions.",
+        f"* frame11: hard metrics on positions {wide_hard[0]} to {wide_hard[1]} and a "
+        f"{wide_weak_db:.1f} dB channel on positions",
+        f"  {wide_weak[0]} to {wide_weak[1]}. The weak stretch is longer and weaker than frame10's, "
+        "so that engine 0's",
+        "  last window and the one before it take little from the channel, and a change of the",
+        "  crossing word B[0] by 2 in one state (its bit 1) still reaches the decisions.",
         "",
         "The table gives the figures that the generator printed when it wrote these files. The",
         "state spread is the largest spread of the eight state metrics at any boundary (bound 158),",

@@ -1,0 +1,37 @@
+// Done of engine 1 with a sequencer mutant
+
+module done_engine1 (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       half_start,
+  input  logic [3:0] half_index,
+  output logic       half_done
+);
+
+  tcd_engine_mutant #(
+    .ENGINE (1)
+  ) u_engine (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .half_start       (half_start),
+    .half_index       (half_index),
+    .half_done        (half_done),
+    .symbol_read      (),
+    .symbol_address   (),
+    .symbol_data      (),
+    .apriori_read     (),
+    .apriori_offset   (),
+    .apriori_data     (),
+    .extrinsic_write  (),
+    .extrinsic_offset (),
+    .extrinsic_data   (),
+    .alpha_end_valid  (),
+    .alpha_end        (),
+    .beta_start_valid (),
+    .beta_start       (),
+    .alpha_init       (),
+    .beta_init        ()
+  );
+
+endmodule
