@@ -48,6 +48,12 @@ MUTANTS = {
          "  always_ff @(posedge clk) begin\n    gamma_valid <= metric_valid;\n  end\n\n"
          "  assign load_start = gamma_valid & ~forward_valid;"),
     ],
+    # bad input: gamma_valid taken one stage early, which moves the backward schedule by one cycle
+    "sequencer_gamma_early": [
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "      gamma_valid <= metric_valid;\n",
+         "      gamma_valid <= fetch_valid;\n"),
+    ],
     # bad input: busy never set by half_start, which stops the engine clock after one edge
     "sequencer_busy_set": [
         ("tcd_window_sequencer.sv", "tcd_window_sequencer",

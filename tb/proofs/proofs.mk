@@ -12,19 +12,27 @@ PROOF_RUNS := \
   normalizer:second \
   normalizer:shift \
   normalizer:acs \
-  half_end:mutant
+  half_end:mutant \
+  engine_clock_enable:gamma_valid \
+  engine_helpers:busy \
+  engine_helpers:gamma_valid
 
 # Still undecided at their time-out, so they stay open and out of the default list
 PROOF_OPEN_RUNS := \
   engine_control:busy \
-  engine_control:gamma_valid
+  engine_control:gamma_valid \
+  engine_clock_enable:busy
 PROOF_BAD_RUNS := \
   normalizer:bad \
   half_end:bad \
-  engine_control:bad
+  engine_control:bad \
+  engine_clock_enable:bad \
+  engine_clock_enable:bad_gamma_valid \
+  engine_helpers:bad \
+  engine_helpers:bad_gamma_valid
 
 PROOF_MUTANTS := normalizer_first normalizer_second normalizer_lane
-ENGINE_MUTANTS := sequencer_busy sequencer_gamma_valid sequencer_busy_set
+ENGINE_MUTANTS := sequencer_busy sequencer_gamma_valid sequencer_busy_set sequencer_gamma_early
 
 .PHONY: proofs proofs-bad proofs-open proof-sources
 
