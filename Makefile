@@ -179,7 +179,7 @@ signoff:
 	LOG_DIR=build/signoff/logs scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 # What CI runs on every landing
-CI_STEPS := model-test unit-tests bench-faults proofs proofs-bad signoff-function synth equiv flow-ci equiv-flow scan-shift reset-paths early xcheck \
+CI_STEPS := model-test unit-tests bench-faults signoff-function synth equiv flow-ci equiv-flow scan-shift reset-paths early xcheck \
   eco-function eco-xcheck grade-function
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -176,7 +176,8 @@ Decision output
 
 After the twelfth half-iteration the block sends 128 beats of 16 bits,
 ``dec_last`` on the last one. ``dec_data`` and ``dec_last`` hold while
-``dec_valid`` is high and ``dec_ready`` low. The sink may stall at any
+``dec_valid`` is high and ``dec_ready`` low. ``dec_last`` is low in every
+cycle in which ``dec_valid`` is low. The sink may stall at any
 time. The next frame's symbols load while the output is stalled, but its
 decoding starts only after the last beat of the previous frame has been
 accepted, so a stalled sink stops the block after at most one loaded frame.
@@ -255,7 +256,9 @@ handshake with the core. The core clears ``frame_done`` if bit 0 was written
 as 1 and ``sym_error`` if bit 5 was, and leaves a flag whose bit was 0 as it
 is. The write response comes only after the core has cleared the flags. A
 read accepted after that response returns a cleared flag as 0 unless its
-event has happened again since.
+event has happened again since. Every other write, a write to ``STATUS``
+with neither bit set among them, is answered at the first ctl_clk edge
+after the later of its address and data is accepted.
 
 The core clears the flags once for each write, at the first core_clk edge
 at which it sees the request. A frame that ends at that edge keeps

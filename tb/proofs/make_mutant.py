@@ -60,6 +60,102 @@ MUTANTS = {
          "end else if (half_start) begin\n      busy <= 1'b1;",
          "end else if (1'b0) begin\n      busy <= 1'b1;"),
     ],
+    # seed 3 survivor 0: engine 0's a priori request inverted at the last offset, so it is high for offset 0 alone
+    "sequencer_apriori_read": [
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "apriori_read <= apriori_read & (read_offset != 9'd511);",
+         "apriori_read <= apriori_read & (read_offset == 9'd511);"),
+    ],
+    # bad input: engine 0's a priori request raised in half-iteration 0 as well
+    "sequencer_apriori_first_half": [
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "apriori_read <= ~zero_apriori;",
+         "apriori_read <= 1'b1;"),
+    ],
+    # seed 3 survivor 96: engine 1's ahead_offset[8] cleared at load_start instead of held
+    "sequencer_ahead_offset_bit8": [
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "    end else if (load_start) begin\n      ahead_odd <= 1'b1;\n",
+         "    end else if (load_start) begin\n      ahead_offset[8] <= 1'b0;\n      ahead_odd <= 1'b1;\n"),
+    ],
+    # seed 3 survivor 104: engine 0's ahead_offset never reset
+    "sequencer_ahead_offset_kept": [
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "      ahead_offset <= '0;\n      ahead_row <= '0;\n",
+         "      ahead_row <= '0;\n"),
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "      if (entering_last) begin\n        ahead_offset <= 9'd511;\n      end else begin\n"
+         "        ahead_offset <= next_top[8:0];\n      end\n",
+         ""),
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "      ahead_offset <= ahead_offset - 9'd1;\n",
+         ""),
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "  // track the offset and buffer row of the step ahead\n",
+         "  always_ff @(posedge clk) begin\n    if (load_start) begin\n    end else if (ahead_run && slot_end) begin\n"
+         "      if (entering_last) begin\n        ahead_offset <= 9'd511;\n      end else begin\n"
+         "        ahead_offset <= next_top[8:0];\n      end\n    end else if (ahead_step) begin\n"
+         "      ahead_offset <= ahead_offset - 9'd1;\n    end\n  end\n\n"
+         "  // track the offset and buffer row of the step ahead\n"),
+    ],
+    # bad input: every window but the last entered one offset too high
+    "sequencer_window_top_plus_one": [
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "ahead_offset <= next_top[8:0];",
+         "ahead_offset <= next_top[8:0] + 9'd1;"),
+    ],
+    # seed 3 survivor 100: engine 1's clock gate always open
+    "engine_gate_open": [
+        ("tcd_engine.sv", "tcd_engine",
+         ".enable(half_start | busy | ~rst_n),",
+         ".enable(1'b1),"),
+    ],
+    # bad input: the gate opens only once busy is set, so the edge of half_start is lost
+    "engine_gate_late": [
+        ("tcd_engine.sv", "tcd_engine",
+         ".enable(half_start | busy | ~rst_n),",
+         ".enable(busy | ~rst_n),"),
+    ],
+    # seed 3 survivor 9: u_load.interleaved_write never reset
+    "load_interleaved_kept": [
+        ("tcd_load.sv", "tcd_load",
+         "      interleaved_write <= '0;\n",
+         ""),
+        ("tcd_load.sv", "tcd_load",
+         "      interleaved_write[0] <= input_accept & ~permuted_position[9];\n"
+         "      interleaved_write[1] <= input_accept & permuted_position[9];\n",
+         ""),
+        ("tcd_load.sv", "tcd_load",
+         "  always_ff @(posedge clk) begin\n    natural_address",
+         "  always_ff @(posedge clk) begin\n    interleaved_write[0] <= input_accept & ~permuted_position[9];\n"
+         "    interleaved_write[1] <= input_accept & permuted_position[9];\n  end\n\n"
+         "  always_ff @(posedge clk) begin\n    natural_address"),
+    ],
+    # bad input: the interleaved copy of natural position 5 is never written
+    "load_interleaved_skip": [
+        ("tcd_load.sv", "tcd_load",
+         "      interleaved_write[0] <= input_accept & ~permuted_position[9];\n"
+         "      interleaved_write[1] <= input_accept & permuted_position[9];\n",
+         "      interleaved_write[0] <= input_accept & ~permuted_position[9] & (input_position != 10'd5);\n"
+         "      interleaved_write[1] <= input_accept & permuted_position[9] & (input_position != 10'd5);\n"),
+    ],
+    # seed 3 survivor 17: engine 1, larger(vector[4], vector[5]) passes vector[5] with bit 4 set
+    "normalizer_pair45": [
+        ("tcd_metric_normalizer.sv", "tcd_metric_normalizer",
+         "  logic [8:0] half_max_next [2];",
+         "  function automatic logic [8:0] larger_forced(logic [8:0] a, logic [8:0] b);\n"
+         "    logic [8:0] difference;\n    difference = a - b;\n    return difference[8] ? (b | 9'h010) : a;\n"
+         "  endfunction\n\n  logic [8:0] half_max_next [2];"),
+        ("tcd_metric_normalizer.sv", "tcd_metric_normalizer",
+         "larger(larger(vector[4], vector[5])",
+         "larger(larger_forced(vector[4], vector[5])"),
+    ],
+    # bad input: bit 4 of lane 5 alone forced, which is no common offset
+    "normalizer_lane5": [
+        ("tcd_metric_normalizer.sv", "tcd_metric_normalizer",
+         "word[8 * s +: 8] <= 8'(maximum - vector[s]);",
+         "word[8 * s +: 8] <= 8'(maximum - (s == 5 ? vector[s] | 9'h010 : vector[s]));"),
+    ],
 }
 
 

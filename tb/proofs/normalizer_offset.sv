@@ -1,10 +1,13 @@
 // Normalizer against its mutant
 
 // With the input vector held for both stages and a spread of at most 158, the
-// mutant's word equals the original's plus one common offset of 0 or 1 in
+// mutant's word equals the original's plus one common offset of 0 to
+// MAXIMUM_OFFSET (1 for half_max, 16 for a forced bit 4) in
 // every lane. The recursions load a word as minus its lanes and use metric
 // differences only, so a common offset never reaches an output.
-module normalizer_offset (
+module normalizer_offset #(
+  parameter int MAXIMUM_OFFSET = 1
+) (
   input logic            clk,
   input logic [7:0][8:0] vector,
   input logic [2:0]      top
@@ -50,7 +53,7 @@ module normalizer_offset (
 
   always_ff @(posedge clk) begin
     if (held == 2'd2) begin
-      assert (offset <= 8'd1);
+      assert (offset <= 8'(MAXIMUM_OFFSET));
       for (int s = 0; s < 8; s++) begin
         assert (mutant_word[8 * s +: 8] == word[8 * s +: 8] + offset);
         assert (mutant_word[8 * s +: 8] >= word[8 * s +: 8]);

@@ -15,7 +15,13 @@ PROOF_RUNS := \
   half_end:mutant \
   engine_clock_enable:gamma_valid \
   engine_helpers:busy \
-  engine_helpers:gamma_valid
+  engine_helpers:gamma_valid \
+  normalizer:common \
+  engine_gate:gate \
+  engine_steps:ahead_offset \
+  engine_steps:offset_kept \
+  apriori_pair:apriori_read \
+  symbol_write:interleaved_kept
 
 # Still undecided at their time-out, so they stay open and out of the default list
 PROOF_OPEN_RUNS := \
@@ -29,10 +35,20 @@ PROOF_BAD_RUNS := \
   engine_clock_enable:bad \
   engine_clock_enable:bad_gamma_valid \
   engine_helpers:bad \
-  engine_helpers:bad_gamma_valid
+  engine_helpers:bad_gamma_valid \
+  normalizer:bad_common \
+  engine_gate:bad_gate \
+  engine_steps:bad_ahead_offset \
+  engine_steps:bad_offset_kept \
+  apriori_pair:bad_apriori_read \
+  symbol_write:bad_interleaved \
+  symbol_write:bad_shadow
 
-PROOF_MUTANTS := normalizer_first normalizer_second normalizer_lane
-ENGINE_MUTANTS := sequencer_busy sequencer_gamma_valid sequencer_busy_set sequencer_gamma_early
+PROOF_MUTANTS := normalizer_first normalizer_second normalizer_lane normalizer_pair45 normalizer_lane5 \
+  engine_gate_open engine_gate_late load_interleaved_kept load_interleaved_skip
+ENGINE_MUTANTS := sequencer_busy sequencer_gamma_valid sequencer_busy_set sequencer_gamma_early \
+  sequencer_apriori_read sequencer_apriori_first_half sequencer_ahead_offset_bit8 sequencer_ahead_offset_kept \
+  sequencer_window_top_plus_one
 
 .PHONY: proofs proofs-bad proofs-open proof-sources
 
