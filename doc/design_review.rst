@@ -17,6 +17,9 @@ layout at the grade's periods, on the grade's synthesized netlist and on a
 test netlist with a spare flip-flop. DR-30 to DR-36 come from the review of
 the release 2.1 clock, hold and tie plan, whose cases were worked with the
 timer on the release 2.0 layout and on the first 2.1 trial layout.
+DR-37 to DR-55 come from a reading of the interface's control-port,
+interrupt and reset sections beside both testbenches of commit a4a38f4,
+whose cases were worked as wrong RTL versions in the simulator.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +125,7 @@ timer on the release 2.0 layout and on the first 2.1 trial layout.
      - Release 1.1 plan: the new ``sym_error`` register took its clock from any core_clk leaf with room. A leaf behind an engine's clock gate stops while the block only loads, so a one-symbol frame raised ``ERROR_COUNT`` but not ``sym_error``, and a W1C of it never took effect.
      - high
      - The ECO takes a new register's clock only from a leaf that drives an unchanged scan flip-flop whose clock net in the patched netlist is the new register's own, so no clock gate lies between.
-     - sign-off ``equiv`` and ``clocks`` on the release 1.1 layout, ``test=error_irq`` on RTL and netlists (sign-off ``gatesim``)
+     - sign-off ``equiv`` and ``clocks`` on the release 1.1 layout, ``error_flag`` (after ``test=last_errors``) on RTL and netlists (sign-off ``gatesim``)
      - passed: ``sym_error`` is clocked from ``clknet_leaf_46_core_clk``, a leaf of the ungated control registers; sign-off ``equiv``, ``clocks``, ``gatesim`` and the error runs of the bench passed (runs/015, runs/016)
    * - DR-17
      - Release 1.1 plan: leaves were chosen by their sink count before any new register was attached, so three ctl_clk registers could join one leaf of seven and give it ten sinks against the fanout limit of 8.
@@ -244,3 +247,117 @@ timer on the release 2.0 layout and on the first 2.1 trial layout.
      - Power is read at sign-off on every trial layout; the tree's leaves are built to a slew aim of 0.13 ns, which took clock power from 9.70 to 8.49 mW.
      - sign-off ``power`` and ``goals`` on the grade
      - passed: 79.238 mW in sign-off ``goals``, of which 8.70 mW clock (runs/020)
+   * - DR-37
+     - A register that delays ``irq`` by one ctl_clk edge, and an ``irq`` that stays high after ``irq_enable`` is written 0 with ``frame_done`` set, pass both benches: the exact ``irq`` edge was checked for ``sym_error`` only, and ``frame_done`` with ``irq_enable`` only as a settled level.
+     - medium
+     - ``test=irq_edges`` records ``irq`` on every core edge around a last beat on and between ctl_clk edges, an ``irq_enable`` write of 0 and of 1, and a W1C, and expects one change at the stated edge each time.
+     - ``registers +then=...,irq_edges``; faults ``r10_irq_late``, ``r10_irq_enable_kept``
+     - passed: the test passes on the RTL and both netlists, and both faults fail it (runs/021)
+   * - DR-38
+     - A write decode on the low three index bits aliases 0x24, 0x28 and 0x34 to ``CTRL``, ``STATUS`` and ``SCRATCH`` and passes both benches, because the unmapped addresses tried (0x18, 0x1C, 0x40, 0x80, 0xFC) alias nothing.
+     - medium
+     - ``test=unmapped_writes`` writes every word from 0x18 to 0xFC at changing byte offsets, twice, and expects ``SLVERR``, zero read data and ``CTRL``, ``SCRATCH``, ``frame_done`` and ``irq`` unchanged.
+     - ``unmapped_writes``; fault ``r10_unmapped_alias``
+     - passed: the test passes, and the fault fails it (runs/021)
+   * - DR-39
+     - An ``s_axi_arready`` that stays low one cycle after each read passes both benches: the idle readies were checked only around resets.
+     - medium
+     - The control-port monitor checks on every ctl_clk edge outside reset that ``s_axi_awready`` and ``s_axi_wready`` are high with no write half held and ``s_axi_arready`` with no read pending.
+     - every run; faults ``r10_arready_gap``, ``r10_wready_late``
+     - passed: every run passes with the monitor, and both faults fail it (runs/021)
+   * - DR-40
+     - No register was read, and no second address or data offered, while only one half of a write was accepted, so a write that acts on its address alone would pass.
+     - medium
+     - ``test=write_halves`` holds one half, address first and then data first, reads ``SCRATCH`` and ``CTRL`` meanwhile, offers a second half on the same channel and expects no response until both halves are in.
+     - ``write_halves``; faults ``r10_awready_reopens``, ``r10_scratch_on_address``
+     - passed: the test passes, and both faults fail it (runs/021)
+   * - DR-41
+     - The ignored address bits were tried on ``ID``, ``CTRL`` and ``ERROR_COUNT`` only, so a W1C that acts only at the aligned ``STATUS`` address would pass.
+     - low
+     - ``test=address_bits`` reads ``FRAME_COUNT`` and ``STATUS`` at every byte offset, clears ``frame_done`` by a W1C at 0x0B and writes ``SCRATCH`` and ``CTRL`` at unaligned addresses.
+     - ``address_bits``; fault ``r10_clear_aligned_only``
+     - passed: the test passes, and the fault fails it (runs/021); the unaligned ``SCRATCH``, ``CTRL`` and ``FRAME_COUNT`` checks had no fault of their own
+   * - DR-42
+     - Release 1.0 clears ``frame_done`` only with all four strobes, so a W1C that needs them all passes its bench.
+     - medium
+     - ``test=clear_strobes`` keeps the flag through writes of all ones with strobes 0000, 0010, 0100, 1000 and 1110 and clears it with 0001 alone.
+     - ``clear_strobes``; faults ``r10_clear_all_strobes``, ``r10_clear_any_strobe``
+     - passed: the test passes, and both faults fail it (runs/021)
+   * - DR-43
+     - The two back-to-back W1Cs of the 1.0 bench find ``frame_done`` already clear, so a second clear that is dropped or acknowledged at once passes.
+     - medium
+     - ``test=clear_pair`` lands a last beat between the first response and the second W1C, expects ``s_axi_bvalid`` at edge 6 of each write and the flag clear after the second, and the flag kept after a W1C followed by a write of 0.
+     - ``clear_pair``; faults ``r10_repeated_clear_dropped``, ``r10_core_skips_repeated_clear``, ``r10_clear_ignores_data``
+     - passed: the test passes, and the faults fail it; the third is caught first by the ``irq`` monitor (runs/021)
+   * - DR-44
+     - ``loading`` read 0 for a loaded frame that waits for the previous output passes both benches, since ``sink_stall`` read the bit as don't-care and no test read it after a dropped frame.
+     - medium
+     - ``sink_stall`` expects ``loading`` 1 and ``decoding`` 0 while the sink holds, and ``test=loading_status`` checks a waiting frame and the drop by an early ``sym_last``.
+     - ``sink_stall +then=loading_status``; faults ``r10_loading_waiting``, ``r10_loading_after_drop``
+     - passed: both checks pass, and both faults fail them (runs/021)
+   * - DR-45
+     - ``FRAME_COUNT`` wrapping is never reached at the top level, which would take 65,536 frames.
+     - low
+     - The wrap stays checked in the control unit's own bench, which now runs in ``make ci`` and ``make signoff`` (``make unit-tests``).
+     - ``tb/unit/tcd_control_tb.sv`` (a count that saturates fails with ``frame_count: got 65535, expected 471``)
+     - open at the top level: the wrap is checked in the unit bench only, which fails on a count that saturates (runs/021)
+   * - DR-46
+     - Release 1.0's ``ERROR_COUNT`` saturation was never reached by its bench, only by the 1.1 bench.
+     - medium
+     - ``test=error_count_saturate`` sends 65,534 one-symbol frames, then one more, then three, and reads the count at each step.
+     - ``last_errors +then=error_count_saturate``; fault ``r10_error_count_wraps``
+     - passed: the test passes, and the fault fails it (runs/021)
+   * - DR-47
+     - Every core reset was made with the source paused, so no transfer happened at edges 1 to 3 after the pin falls, against the requirement of resets in mid-traffic.
+     - medium
+     - ``test=core_reset_traffic`` accepts symbols at edges 1 to 3 and beats at edges 2 and 3 after the fall, then decodes the next frame bit-exact with ``ERROR_COUNT`` 0.
+     - ``core_reset +then=...,core_reset_traffic``; faults ``r10_load_reset_unsynchronized``, ``r10_output_reset_unsynchronized``
+     - passed: the test passes, and both faults fail it through the stream monitors; that a transfer at the third edge belongs to the dropped frame rests on the next frame decoding bit-exact, which no fault was made to fail (runs/021)
+   * - DR-48
+     - A W1C across a core reset was checked only for an OKAY response after the release, not for the edge at which the core takes it, nor for ``STATUS`` while it waits.
+     - medium
+     - The interface states when the core takes such a write (the third core_clk edge after the rise, or edge 5 of the write if later) and what ``STATUS`` reads meanwhile. ``core_reset`` checks it for ``frame_done`` at seven offsets, and ``error_core_reset`` for both flags at ten.
+     - ``core_reset``, ``error_core_reset``; faults ``r10_reset_clear_late``, ``r11_reset_clear_late``
+     - passed: both checks pass, and both faults fail them; the interface sentence for a late write was added after the test showed the earlier text could not hold (runs/021)
+   * - DR-49
+     - A ctl reset with only the write address, or only the data, accepted was never made.
+     - low
+     - ``test=ctl_reset_half_write`` resets with each half alone accepted, expects no response after the release, and completes a write afterwards.
+     - ``ctl_reset +then=...,ctl_reset_half_write``; fault ``r10_write_address_kept``
+     - passed: the test passes, and the fault fails it; the fault is contrived, since the natural one is caught first by the release-edge check (runs/021)
+   * - DR-50
+     - Release 1.0 had no W1C of ``frame_done`` across a ctl reset.
+     - medium
+     - ``test=ctl_reset_clear`` lowers the pin after and before the W1C is accepted and expects the flag cleared only when the request reached the core.
+     - ``ctl_reset +then=...,ctl_reset_clear``; fault ``r10_clear_request_early``
+     - passed: the test passes, and the fault fails it; the check that the flag stays set when the request did not reach the core had no fault of its own (runs/021)
+   * - DR-51
+     - ``CTRL.enable`` was cleared by a write only during a load, never during decoding or output.
+     - medium
+     - ``test=enable_boundary`` clears and sets ``enable`` during decoding and during output and expects the change at the next frame boundary.
+     - ``enable +then=enable_boundary``; faults ``r10_enable_write_lost_decoding``, ``r10_enable_write_lost_sending``
+     - passed: the test passes, and both faults fail it (runs/021)
+   * - DR-52
+     - The shortest reset pulses were 20 core and 4 ctl cycles, so a reset that needs more than three edges would pass.
+     - medium
+     - ``test=short_resets`` holds each pin low across exactly three edges of its clock and checks the port windows and register outcomes.
+     - ``core_reset +then=...,short_resets``; fault ``r10_reset_clear_filtered``
+     - passed: the test passes; its fault stops the run on the window sequencer's own assertion in the simulator before the ``STATUS`` check is reached (runs/021)
+   * - DR-53
+     - Scan-mode resets were tried with both pins together and with ``irq``, the responses and ``dec_valid`` already low.
+     - low
+     - ``test=scan_resets`` lowers each pin alone in scan mode with ``irq`` high, responses held and ``dec_valid`` high, and checks each port at the first edge.
+     - ``reset_output +then=scan_resets``; faults ``r10_irq_cleared_at_once``, ``r10_core_scan_bypass_lost``
+     - passed: the test passes, and both faults fail it (runs/021)
+   * - DR-54
+     - The same-edge read and write was tried on ``SCRATCH`` only, and nothing asserted that both were accepted at one edge.
+     - low
+     - ``test=same_edge`` starts a read and a write of ``SCRATCH`` and of ``CTRL`` together, fails unless both are accepted at one edge, and expects the old value.
+     - ``registers +then=...,same_edge``; fault ``r10_ctrl_read_bypass``
+     - passed: the test passes, and the fault fails it (runs/021)
+   * - DR-55
+     - The specification's test table said that ``core_reset`` offers a decision beat and an AXI access in the first cycle after the release, and DR-16 named a run ``test=error_irq`` that no bench defines.
+     - low
+     - The table and DR-16 name what the runs do (``error_flag``).
+     - the documents
+     - done: both documents corrected

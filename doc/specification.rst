@@ -799,41 +799,58 @@ of both spread bounds at every step.
 The self-checking testbench is written from ``interface.rst`` and this
 chapter, and the testbench and the RTL have different authors. It runs on
 the RTL and on the netlists, sees only the block's ports, compares every decision with the model and checks every
-register read. The runs below stay at twelve and take less than 40 s
-together in Verilator.
+register read. A control-port monitor checks the AXI handshakes and the
+idle readies on every ctl_clk edge, and a core-side monitor the stream
+handshakes, the reset windows and ``dec_last`` while ``dec_valid`` is low. The runs stay at twelve and take less
+than 40 s together in Verilator. A run may go on to further tests after
+its own (``+then=`` with the names separated by commas); each of them
+starts from a fresh source, sink and watchdog and sets up the registers it
+needs.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - what it does
+     - tests after it
    * - ``test=workload``
      - back-to-back frames with the source always valid and the sink always ready. It prints ``FIGURE frame_cycles N`` and gives the activity for the power run.
+     -
    * - ``test=stalls`` (seeds 1 and 2)
      - random valid and ready stalls on both streams
+     -
    * - ``test=registers``
      - every register and reset value, byte strobes, unmapped addresses, read and write of one register in the same cycle, write address and data in either order, and the ``frame_done`` clear race: a frame's last beat accepted at each core_clk edge from -2 to 8 around a W1C (DR-12)
+     - ``irq_edges`` (the ``irq`` edge for ``frame_done`` and for ``irq_enable`` writes), ``unmapped_writes`` (every word from 0x18 to 0xFC), ``write_halves`` (one half of a write held), ``address_bits`` (unaligned accesses and a W1C at 0x0B), ``clear_strobes`` (a W1C needs byte 0 alone), ``clear_pair`` (two W1Cs in a row with a frame ending between them), ``same_edge`` (read and write of ``SCRATCH`` and ``CTRL`` at one edge), ``write_response`` (the response edge of ordinary writes, of ``STATUS`` writes that clear nothing and of a W1C)
    * - ``test=core_reset``
-     - ``core_rst_n`` alone during a load and during decoding, with a symbol, a decision beat and an AXI access in the first cycle after the release
+     - ``core_rst_n`` alone during a load and during decoding, with a symbol in the first cycle after the release, and a W1C of ``frame_done`` accepted at seven offsets around the reset, checked for the edge of its response and for ``STATUS`` while it waits
+     - ``core_reset_traffic`` (symbols and beats transferred at edges 1 to 3 after the pin falls), ``short_resets`` (each pin low across exactly three edges)
    * - ``test=ctl_reset``
      - ``ctl_rst_n`` alone while a frame decodes, with a ``STATUS`` read in the first cycle after the release
+     - ``ctl_reset_half_write`` (a ctl reset with one half of a write accepted), ``ctl_reset_clear`` (a W1C of ``frame_done`` in flight at a ctl reset)
    * - ``test=last_errors``
      - misplaced and missing ``sym_last``, ``ERROR_COUNT`` and realignment
+     - ``error_count_saturate`` (65,538 framing errors, ``ERROR_COUNT`` held at 0xFFFF)
    * - ``test=saturate``
      - symbols that saturate the a priori values and drive both spread bounds
+     -
    * - ``test=back_to_back``
-     - three frames of different content with no reset between them, the last (frame10) built so that its decisions depend on the crossing word ``B[0]``
+     - four frames of different content with no reset between them, the last two (frame10 and frame11) built so that their decisions depend on the crossing word ``B[0]``
+     -
+   * - ``test=sink_stall``
+     - the sink stalled while the next frame loads, which holds the block after one loaded frame and checks when decoding may start and that ``loading`` covers the waiting frame
+     - ``loading_status`` (a waiting frame, and a frame dropped by an early ``sym_last``)
    * - ``test=enable``
      - ``CTRL.enable`` cleared during a load and set again between frames, with ``irq`` on each frame's end
-   * - ``test=sink_stall``
-     - the sink stalled while the next frame loads, which holds the block after one loaded frame and checks when decoding may start
+     - ``enable_boundary`` (``enable`` cleared and set during decoding and during output)
    * - ``test=reset_output``
      - ``core_rst_n`` alone while decisions are sent, and ``ctl_rst_n`` alone while a frame loads
+     - ``scan_resets`` (each reset pin alone in scan mode)
 
 The release 1.1 bench (in ``eco/release_1_1_bench.patch``) keeps these twelve
-runs. Five of them go on to a test of the framing-error flag after their
-own (``+then=``), so that every release 1.0 test still runs and the count
-stays at twelve.
+runs. Five of them take a test of the framing-error flag first after their
+own, so that every release 1.0 test still runs and the count stays at
+twelve.
 
 .. list-table::
    :header-rows: 1
@@ -841,15 +858,15 @@ stays at twelve.
    * - run
      - release 1.1 test after it
    * - ``test=registers``
-     - ``error_race``: a W1C of ``sym_error`` against a one-symbol frame accepted at each core_clk edge from -2 to 8, with address and data together, address first, data first and ``s_axi_bready`` held low, checking ``ERROR_COUNT``, ``sym_error`` and ``irq``
+     - ``error_race``: a W1C of ``sym_error`` against a one-symbol frame accepted at each core_clk edge from -2 to 8, with address and data together, address first, data first and ``s_axi_bready`` held low, each from a set and from a clear flag, checking ``ERROR_COUNT``, ``sym_error`` and ``irq``
    * - ``test=core_reset``
-     - ``error_core_reset``: ``core_rst_n`` alone in a load with the flag clear and then set, a fresh frame after it (no ``sym_error``), the cut frame resumed (one framing error), a W1C in flight, and an error and a W1C in the first cycle after the release
+     - ``error_core_reset``: ``core_rst_n`` alone in a load with the flag clear and then set, a fresh frame after it (no ``sym_error``), the cut frame resumed (one framing error), a W1C in flight, an error and a W1C in the first cycle after the release, and W1Cs of ``0x01``, ``0x20`` and ``0x21`` accepted at ten offsets around a core reset, checked for the edge of the response, ``STATUS`` while they wait and a framing error just after the release
    * - ``test=ctl_reset``
-     - ``error_ctl_reset``: ``ctl_rst_n`` alone with ``sym_error`` set, with a framing error just before and during the reset and with a W1C in flight at the first and second ctl_clk edge of the reset, then an access in the first cycle after the release
+     - ``error_ctl_reset``: ``ctl_rst_n`` alone with ``sym_error`` set, with a framing error just before and during the reset and with a W1C in flight at the first and second ctl_clk edge of the reset, a framing error at every core_clk edge from -9 to +3 around the pin's fall with the ``irq`` level decided at each ctl_clk edge, then an access in the first cycle after the release
    * - ``test=last_errors``
-     - ``error_flag``: both kinds of framing error, errors on consecutive core_clk edges, an error on each core_clk edge around a ctl_clk edge with its ``irq`` edge, every combination of the two interrupt enables with each flag, and W1C writes that clear one flag, the other, both, and two in a row
+     - ``error_flag``: both kinds of framing error, errors on consecutive core_clk edges, an error on each core_clk edge around a ctl_clk edge with its ``irq`` edge and with ``ERROR_COUNT`` and ``STATUS`` read at edges k + 1 and k + 2, every combination of the two interrupt enables with each flag, and W1C writes that clear one flag, the other, both, and two in a row
    * - ``test=saturate``
-     - ``error_saturate``: errors while ``ERROR_COUNT`` holds at 0xFFFF still set ``sym_error``
+     - ``error_saturate``: the saturating error and errors while ``ERROR_COUNT`` holds at 0xFFFF still set ``sym_error``, read at edge k + 2 and seen on ``irq`` at its edge
 
 Debug runs outside this list may also compare every extrinsic write, through
 a probe bound to the crossbar. The sign-off runs do not reach inside the
@@ -858,6 +875,9 @@ block.
 The other checks are these:
 
 * a short four-state simulation, in which no control output is unknown after reset
+* the unit testbenches of ``tb/unit`` (``make unit-tests``)
+* wrong RTL versions (``tb/faults``), each of which its named run must fail with its named message (``make bench-faults``)
+* proofs that mutants which the benches leave alive change no output (``tb/proofs``, ``make proofs``), each with a bad input that must fail (``make proofs-bad``)
 * a scan shift simulation of the stitched netlist through every chain, in both clocks
 * gate-level simulation of the synthesized and the final netlist, from three random starts and from all ones (sign-off ``gatesim``)
 * mutants in CI from the first landing whose testbench passes, and coverage from RTL freeze on
