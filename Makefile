@@ -179,8 +179,10 @@ signoff:
 	LOG_DIR=build/signoff/logs scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 # What CI runs on every landing
-CI_STEPS := model-test unit-tests bench-faults signoff-function synth equiv flow-ci equiv-flow scan-shift reset-paths early xcheck \
-  eco-function eco-xcheck grade-function
+# The three configurations' source checks run side by side, since each spends minutes in one single-threaded
+# testbench build
+CI_STEPS := model-test unit-tests bench-faults signoff-function+eco-function+grade-function synth equiv flow-ci \
+  equiv-flow scan-shift reset-paths early xcheck eco-xcheck
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 

@@ -12,7 +12,9 @@ failed_names=()
 for target in "$@"; do
     start=$(date +%s)
     echo "=== step $target: started $(date -u +%H:%M:%S)"
-    if make --no-print-directory "$target" >"$log_dir/$target.log" 2>&1; then
+    # a step named a+b+c runs its targets side by side
+    if make --no-print-directory -j "$(awk -F+ '{print NF}' <<<"$target")" --output-sync=target ${target//+/ } \
+        >"$log_dir/$target.log" 2>&1; then
         passed=$((passed + 1))
         verdict=PASS
     else
