@@ -198,3 +198,12 @@ otherwise; an empty cell was not measured in that run.
      - 0
      - 0 (main and extra rules)
      - 816,525 (2.1)
+   * - `021 <021_testbench_survivors_and_weaknesses.rst>`_
+     - f400fcf
+     - testbench survivors, weaknesses and unobserved behaviours closed, mutant draws of seeds 1 to 3 before and after; release-bar sign-off of releases 1.0, 1.1 and 2.1 from a fresh clone with unchanged DEFs, PASS for all three
+     - +0.151 (2.1)
+     - 0
+     - +0.070 (2.1)
+     - 0
+     - 0 (main rules)
+     - 816,525 (2.1)
