@@ -120,7 +120,8 @@ clock-tree-report:
 	done; exit $$status
 
 # Hold buffers of the final layout by endpoint class and clock skew, each corner in a session of its
-# own. HOLD_BUFFERS_MAX, when given, fails every corner above it.
+# own. HOLD_BUFFERS_MAX and HOLD_SCAN_BUFFERS_MAX (scan inputs alone), when given, fail every corner
+# above them.
 .PHONY: hold-report
 HOLD_REPORT_DIR ?= build/hold_report
 HOLD_REPORT_SDC_FILE ?= constraints/madrone_tcd_func.sdc
@@ -149,15 +150,16 @@ signoff-layout: synth
 	cp $(FLOW_REPORTS)/slice_report.rpt $(VIEWS_DIR)/madrone_tcd_slices.rpt
 
 # Hand-off views read back as the chip will read them: the abstract's pins, outline and keep-out
-# against the final DEF, the netlist against the DEF, and the abstract placed beside a cell in the
-# keep-out
+# against the final DEF, the netlist against the DEF, the scan DEF's chains against those traced in
+# the DEF, and the abstract placed beside a cell in the keep-out
 VIEW_PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 VIEW_MACRO_LEFS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 OPENROAD ?= openroad
 
-views-check-layout: $(VIEWS_DIR)/madrone_tcd.lef $(VIEWS_DIR)/madrone_tcd.v
+views-check-layout: $(VIEWS_DIR)/madrone_tcd.lef $(VIEWS_DIR)/madrone_tcd.v $(VIEWS_DIR)/madrone_tcd_scan.def
 	$(PYTHON) scripts/check_views_layout.py --def $(ECO_DEF) --lef $(VIEWS_DIR)/madrone_tcd.lef \
-	  --netlist $(VIEWS_DIR)/madrone_tcd.v --tech-lef $(VIEW_PLATFORM_LEF)/sg13g2_tech.lef \
+	  --netlist $(VIEWS_DIR)/madrone_tcd.v --scan-def $(VIEWS_DIR)/madrone_tcd_scan.def \
+	  --tech-lef $(VIEW_PLATFORM_LEF)/sg13g2_tech.lef \
 	  --cell-lef $(VIEW_PLATFORM_LEF)/sg13g2_stdcell.lef $(VIEW_MACRO_LEFS)
 	ABSTRACT_LEF=$(VIEWS_DIR)/madrone_tcd.lef OVERLAP_WORK=$(VIEWS_DIR)/work/overlap KEEPOUT_FRACTION=0.2 \
 	  TECH_LEF=$(VIEW_PLATFORM_LEF)/sg13g2_tech.lef SC_LEF=$(VIEW_PLATFORM_LEF)/sg13g2_stdcell.lef \
@@ -173,7 +175,7 @@ SIGNOFF_STEPS := model-test unit-tests bench-faults proofs proofs-bad signoff-la
   scan-shift-routed reset-paths-routed xcheck equiv \
   eco-layout eco-signoff-run eco-views-check eco-clock-tree-report eco-hold-report eco-scan-shift eco-reset-paths \
   eco-xcheck eco-equiv \
-  grade-layout grade-spares grade-ties grade-signoff-run grade-views-check grade-clock-tree-report grade-hold-report \
+  grade-layout grade-spares grade-ties grade-signoff-run grade-views-check grade-clock-tree-report grade-hold-report grade-memory-leads \
   grade-scan-shift grade-reset-paths grade-xcheck grade-equiv liberty-tables port-paths
 signoff:
 	LOG_DIR=build/signoff/logs scripts/run_steps.sh $(SIGNOFF_STEPS)

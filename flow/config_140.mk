@@ -10,16 +10,20 @@ export FLOW_SDC_FILE := $(SDC_FILE)
 export FOOTPRINT_TCL = $(FLOW_SCRIPT_DIR)/pins_from_def.tcl
 export PIN_SOURCE_DEF = $(FLOW_ROOT_DIR)/build/flow/results/ihp-sg13g2/madrone_tcd/eco/6_final.def
 
-# Clock tree: every memory reads ahead of its capture registers
-# A read at the slow corner takes up to 6.85 ns (single-port 512x32) and 7.03 ns (two-port) with 5%
-# derate, against 6.53 ns left of the period after uncertainty and the capture register's setup.
-# Each memory's branch is tapped from the tree ahead of the register leaves, by a lead that covers
-# the shortfall (0.32 and 0.50 ns) over the 0.9 of it that sign-off credits; the 64x64 reads keep
-# 0.5 ns. The memories' address, data and enable inputs kept 3.5 ns and more in release 2.0 and give
-# up the lead. A buf_4 at the tapped net's driver carries the clock on, so that the tree's net takes
-# one small input and no long wire.
+# Clock tree: every memory reads ahead of its capture registers, within a planned window
+# Each memory's branch is tapped from the tree ahead of the register leaves until its capture
+# registers see the clock the lead below after it (estimated wires, slow corner). Each lead lies
+# inside the memory's window of the plan (specification, Release 2.2, Memory clock leads): the least
+# lead its reads need and the most that its writes and the read data's hold allow, 0.40 to 3.72 ns
+# for the single-port 512x32, 0.61 to 5.10 ns for the two-port 512x32 and 0.31 to 4.22 ns for the
+# 64x64 macros. The leads asked, 0.5, 0.65 and 0.5 ns, lie above the least for the drift between the
+# tree's estimate and the routed lead (up to 0.054 ns on the trial layouts of run 022); the two-port
+# macros' branches lie about 0.95 ns ahead untapped. The most lead, 3.5, 4.9 and 4.0 ns, stays at
+# least 0.1 ns under the top for the same drift. A buf_4 at the tapped net's driver carries the clock
+# on, so that the tree's net takes one small input and no long wire.
 export RAM_CLOCK_LEAD_ROLES = natural0 interleaved0 natural1 interleaved1 extrinsic0 extrinsic1 nii0 nii1
-export RAM_CLOCK_LEAD = natural0 0.4 interleaved0 0.4 natural1 0.4 interleaved1 0.4 extrinsic0 0.6 extrinsic1 0.6 nii0 0.5 nii1 0.5
+export RAM_CLOCK_LEAD = natural0 0.5 interleaved0 0.5 natural1 0.5 interleaved1 0.5 extrinsic0 0.65 extrinsic1 0.65 nii0 0.5 nii1 0.5
+export RAM_CLOCK_LEAD_MAX = natural0 3.5 interleaved0 3.5 natural1 3.5 interleaved1 3.5 extrinsic0 4.9 extrinsic1 4.9 nii0 4.0 nii1 4.0
 export RAM_CLOCK_LEAD_AT = memory
 export RAM_TAP_BUFFER = sg13g2_buf_4
 
@@ -29,9 +33,20 @@ export RAM_TAP_BUFFER = sg13g2_buf_4
 # (typical edges stay under 0.1 ns against sign-off's 0.15 ns) for about 1 mW less.
 export CTS_ARGS = -sink_clustering_size 8 -max_slew 0.13
 
-# Clock tree: scan chains restitched in the order of the tree, so that shift neighbours share a
-# leaf or a close branch and need no hold delay between them
-export POST_TREE_TCL = $(FLOW_SCRIPT_DIR)/scan_tree_order.tcl
+# Clock tree: scan chains restitched by place once the tree stands
+# Each chain takes one sector of the block as seen from the scan ports on the south edge, and runs
+# the shortest path through it from its scan-in to its scan-out port. A shift step costs 100 um of
+# path for each 0.01 ns of hold skew over 0.05 ns at the fast corner: the capture register's late
+# arrival less the launch register's early one, less what their shared branch takes back (late
+# over early derate 1.05 / 0.95, as in the constraints). Repair pads a scan input at about 0.14 ns.
+# A chain starts on a register clocked 0.1 ns ahead of the port budgets' reference, since the
+# scan-in port launches at the reference. Chains that kept each clock leaf together ran about
+# 230 mm, since the tree's leaves span about 110 um each (run 022).
+export POST_TREE_TCL = $(FLOW_SCRIPT_DIR)/scan_place_order.tcl
+export SCAN_ORDER_ALLOWANCE = 0.05
+export SCAN_ORDER_PENALTY = 10000
+export SCAN_ORDER_DERATE_RATIO = 1.1053
+export SCAN_ORDER_PORT_MARGIN = 0.1
 
 # Clock tree: shared tie cells, once the tree stands and is repaired
 # Repair gives every constant input its own tie cell and merges only some of them again, and the

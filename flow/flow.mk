@@ -16,6 +16,7 @@ FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),$(FLOW_ROOT)/build/synth/madrone_tcd.v)
 FLOW_SDC ?= $(FLOW_ROOT)/constraints/madrone_tcd_func.sdc
 FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 FLOW_THREADS ?= $(or $(PNR_THREADS),8)
+OPENROAD ?= openroad
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/madrone_tcd/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/madrone_tcd/$(FLOW_VARIANT)
@@ -64,8 +65,8 @@ PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN POST_GLO
 RESIZE_SETTINGS = POST_RESIZE_TCL POST_DETAIL_PLACE_TCL
 CTS_SETTINGS = PRE_CTS_TCL CTS_ARGS CTS_CLUSTER_SIZE CTS_BUF_DISTANCE RAM_BRANCH_BUFFER SKIP_CTS_REPAIR_TIMING \
   POST_CTS_TCL CLOCK_DELAY_BUFFER CLOCK_DELAY_STAGES_MAX CLOCK_BALANCE_TOLERANCE HOLD_SLACK_MARGIN \
-  SETUP_SLACK_MARGIN CLOCK_SLEW_LIMIT RAM_CLOCK_LEAD_ROLES RAM_CLOCK_LEAD RAM_LEAD_BUFFER RAM_CLOCK_LEAD_AT \
-  RAM_TAP_FANOUT RAM_TAP_BUFFER POST_TREE_TCL POST_REPAIR_TCL TIE_SHARE_DISTANCE TIE_SHARE_FANOUT
+  SETUP_SLACK_MARGIN CLOCK_SLEW_LIMIT RAM_CLOCK_LEAD_ROLES RAM_CLOCK_LEAD RAM_CLOCK_LEAD_MAX RAM_TAP_DELAY_BUFFER RAM_LEAD_BUFFER RAM_CLOCK_LEAD_AT \
+  RAM_TAP_FANOUT RAM_TAP_BUFFER POST_TREE_TCL SCAN_ORDER_[A-Z]+ POST_REPAIR_TCL TIE_SHARE_DISTANCE TIE_SHARE_FANOUT
 GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL GRT_LAYER_ADJUSTMENTS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 ROUTE_SETTINGS = OR_SEED
 FILL_SETTINGS = FILL_CELLS
@@ -280,8 +281,8 @@ VIEWS_DIR ?= $(FLOW_ROOT)/build/views
 VIEWS_FROM ?= $(FLOW_RESULTS)
 VIEW_CORNERS = slow typ fast
 VIEW_RUN = $(ORFS) run VIEW_ODB=$(VIEWS_FROM)/6_final.odb VIEW_DIR=$(VIEWS_DIR)
-VIEW_NAMES = madrone_tcd.gds madrone_tcd.v madrone_tcd.lef madrone_tcd_func.sdc madrone_tcd_shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),madrone_tcd_$(corner).lib madrone_tcd_$(corner).spef)
+VIEW_NAMES = madrone_tcd.gds madrone_tcd.v madrone_tcd.lef madrone_tcd_scan.def madrone_tcd_func.sdc \
+  madrone_tcd_shift.sdc $(foreach corner,$(VIEW_CORNERS),madrone_tcd_$(corner).lib madrone_tcd_$(corner).spef)
 
 $(VIEWS_DIR)/madrone_tcd.gds: $(VIEWS_FROM)/6_final.gds
 	mkdir -p $(VIEWS_DIR)/work
@@ -295,10 +296,17 @@ $(VIEWS_DIR)/madrone_tcd.lef: $(VIEWS_FROM)/6_final.odb $(FLOW_SCRIPTS)/view_abs
 	mkdir -p $(VIEWS_DIR)/work
 	$(VIEW_RUN) RUN_SCRIPT=$(FLOW_SCRIPTS)/view_abstract.tcl RUN_LOG_NAME_STEM=view_abstract
 
-$(VIEWS_DIR)/work/parasitics.done: $(VIEWS_FROM)/6_final.odb $(FLOW_SCRIPTS)/view_parasitics.tcl \
+# Scan chains in shift order, traced from the final database
+$(VIEWS_DIR)/madrone_tcd_scan.def: $(VIEWS_FROM)/6_final.odb $(FLOW_SCRIPTS)/scan_def.tcl
+	mkdir -p $(VIEWS_DIR)/work
+	$(VIEW_RUN) RUN_SCRIPT=$(FLOW_SCRIPTS)/scan_def.tcl RUN_LOG_NAME_STEM=view_scan_def
+
+# The parasitics are extracted by OpenROAD from the final DEF, as sign-off extracts them
+$(VIEWS_DIR)/work/parasitics.done: $(VIEWS_FROM)/6_final.def $(FLOW_SCRIPTS)/view_parasitics.tcl \
   $(FLOW_SCRIPTS)/parasitics.tcl
 	mkdir -p $(VIEWS_DIR)/work
-	$(VIEW_RUN) RUN_SCRIPT=$(FLOW_SCRIPTS)/view_parasitics.tcl RUN_LOG_NAME_STEM=view_parasitics
+	$(VIEW_RUN) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(FLOW_SCRIPTS)/view_parasitics.tcl \
+	  RUN_LOG_NAME_STEM=view_parasitics VIEW_DEF=$(VIEWS_FROM)/6_final.def
 	touch $@
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/madrone_tcd_$(corner).spef): $(VIEWS_DIR)/work/parasitics.done

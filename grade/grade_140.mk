@@ -1,4 +1,4 @@
-# The 140 MHz speed grade of the release 1.1 function, in new base layers (release 2.1)
+# The 140 MHz speed grade of the release 1.1 function, in new base layers (release 2.2)
 
 GRADE_DIR := build/grade_140
 GRADE_SOURCES := $(GRADE_DIR)/src
@@ -50,13 +50,17 @@ GRADE_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) ECO_VARI
   FLOW_CONFIG=$(abspath $(GRADE_CONFIG)) FLOW_CONFIG_FILES="$(abspath flow/config.mk $(GRADE_CONFIG))" \
   FLOW_NETLIST=$(abspath $(GRADE_SYNTH_NETLIST)) FLOW_SDC=$(abspath $(GRADE_SDC)) \
   GRID_HOOK_FILES=$(abspath flow/scripts/spare_cells.tcl) \
-  CTS_HOOK_FILES="$(abspath flow/scripts/ram_clock_tap.tcl flow/scripts/scan_tree_order.tcl flow/scripts/tie_share.tcl)" \
+  CTS_HOOK_FILES="$(abspath flow/scripts/ram_clock_tap.tcl flow/scripts/scan_place_order.tcl flow/scripts/scan_order.py flow/scripts/tie_share.tcl)" \
   FLOORPLAN_HOOK_FILES="$(abspath flow/scripts/pins_from_def.tcl $(GRADE_PIN_SOURCE))"
 
 grade-place: $(GRADE_SYNTH_NETLIST) $(GRADE_PIN_SOURCE)
 	$(GRADE_FLOW) flow-place flow-check flow-slices
 
 GRADE_CLASS_STAGES := 3_place 4_cts 5_1_grt 6_final
+# The final layout's chains: at most 140 mm of chain wire in all, and each core_clk chain's first and
+# last flip-flop within 700 um of its scan ports (the farthest lay 648 um off in run 022). The ctl_clk
+# chain is exempt, since its registers lie by the north AXI edge.
+GRADE_SCAN_LIMITS := SCAN_WIRE_MAX=140000 SCAN_PORT_DISTANCE_MAX=700
 grade-layout: $(GRADE_SYNTH_NETLIST) $(GRADE_PIN_SOURCE)
 	$(GRADE_FLOW) flow-all
 	for stage in $(GRADE_CLASS_STAGES); do \
@@ -65,8 +69,14 @@ grade-layout: $(GRADE_SYNTH_NETLIST) $(GRADE_PIN_SOURCE)
 	$(GRADE_FLOW) eco
 	$(GRADE_FLOW) cell-counts
 	$(GRADE_FLOW) views VIEWS_FROM=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS)
-	$(GRADE_FLOW) flow-check flow-slices FLOW_CHECK_DEF=$(GRADE_RESULTS)/6_final.def \
-	  FLOW_SLICE_DEF=$(GRADE_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory grade-check
+
+# The floorplan, scan and slice checks on the final layout
+GRADE_CHECK_DEF ?= $(GRADE_RESULTS)/6_final.def
+.PHONY: grade-check
+grade-check:
+	$(GRADE_FLOW) flow-check flow-slices FLOW_CHECK_DEF=$(GRADE_CHECK_DEF) FLOW_SLICE_DEF=$(GRADE_CHECK_DEF) \
+	  $(GRADE_SCAN_LIMITS)
 
 # Worst setup paths by class at a stage of the grade's layout
 GRADE_CLASS_STAGE ?= 3_place
@@ -108,7 +118,8 @@ grade-clock-tree-report:
 .PHONY: grade-hold-report
 grade-hold-report:
 	$(MAKE) --no-print-directory hold-report ECO_RESULTS=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS) \
-	  HOLD_REPORT_DIR=build/hold_report_140 HOLD_REPORT_SDC_FILE=$(GRADE_SDC) HOLD_BUFFERS_MAX=600
+	  HOLD_REPORT_DIR=build/hold_report_140 HOLD_REPORT_SDC_FILE=$(GRADE_SDC) HOLD_BUFFERS_MAX=250 \
+	  HOLD_SCAN_BUFFERS_MAX=20
 
 grade-scan-shift:
 	@$(PYTHON) scripts/scan_shift.py --report $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/$(GRADE_VARIANT)/4_scan_chains.rpt \
@@ -132,44 +143,78 @@ grade-reset-paths:
 
 # Layout picture with the spare clusters marked
 grade-picture: $(GRADE_RESULTS)/6_final.def
-	$(PYTHON) scripts/eco_picture.py --def $< --image $(FLOW_ROOT)/doc/images/release_2_1_spares.png \
+	$(PYTHON) scripts/eco_picture.py --def $< --image $(FLOW_ROOT)/doc/images/release_2_2_spares.png \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(VIEW_MACRO_LEFS) \
 	  --marked '^spare_'
 
-# Liberty views of releases 1.0, 1.1 and 2.1 side by side: early and late clock-to-output and the
+# Liberty views of releases 1.0, 1.1 and 2.2 side by side: early and late clock-to-output and the
 # worst hold of each port group, the worst arc of each group and the clocks' minimum periods at every
-# corner, and every 2.1 arc worse than 1.0's by over 50 ps. The grade's views are labelled 2.1, since
-# the views issued with 2.0 lack the block's derates on clock-to-output.
+# corner, and every 2.2 arc worse than 1.0's by over 50 ps.
 LIBERTY_TABLES_DIR := build/liberty_tables
 liberty-tables:
 	mkdir -p $(LIBERTY_TABLES_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	  $(PYTHON) scripts/compare_liberty.py --view 1.0=$(VIEWS_DIR)/madrone_tcd_$$corner.lib \
-	    --view 1.1=$(RELEASE_VIEWS)/madrone_tcd_$$corner.lib --view 2.1=$(GRADE_VIEWS)/madrone_tcd_$$corner.lib \
+	    --view 1.1=$(RELEASE_VIEWS)/madrone_tcd_$$corner.lib --view 2.2=$(GRADE_VIEWS)/madrone_tcd_$$corner.lib \
 	    --worse-ns 0.05 --rst $(LIBERTY_TABLES_DIR)/$$corner.rst > $(LIBERTY_TABLES_DIR)/$$corner.txt || exit 1; \
 	done
 
 # Every port path and the ctl_clk register paths of the three releases' final layouts, one timer
-# session per release and corner, the evidence behind the Liberty tables
+# session per release and corner, the evidence behind the Liberty tables. Each session reads the
+# final netlist, the views' parasitics and the platform's cell libraries, as sign-off does, and ends
+# with a SUMMARY line of its worst core_clk setup, worst hold and worst AXI input hold, which
+# summary.txt collects. The grade's figures must agree with its sign-off run (grade-signoff-run)
+# within 10 ps at every corner.
 PORT_PATHS_DIR := build/port_paths
 PORT_PATHS_RELEASES := 1.0:$(ECO_RESULTS):$(VIEWS_DIR):constraints/madrone_tcd_func.sdc \
   1.1:$(RELEASE_RESULTS):$(RELEASE_VIEWS):constraints/madrone_tcd_func.sdc \
-  2.1:$(GRADE_RESULTS):$(GRADE_VIEWS):$(GRADE_SDC)
+  2.2:$(GRADE_RESULTS):$(GRADE_VIEWS):$(GRADE_SDC)
 port-paths:
 	mkdir -p $(PORT_PATHS_DIR)
+	rm -f $(PORT_PATHS_DIR)/summary.txt
 	for corner in $(VIEW_CORNERS); do \
 	  for entry in $(PORT_PATHS_RELEASES); do \
 	    set -- $$(echo $$entry | tr : ' '); release=$$1; results=$$2; views=$$3; sdc=$$4; \
+	    log=$(PORT_PATHS_DIR)/$${release}_$$corner.log; \
+	    echo "port paths: release $$release corner $$corner"; \
 	    PORT_PATHS_RELEASE=$$release PORT_PATHS_CORNER=$$corner PORT_PATHS_NETLIST=$$results/6_final.v \
 	      PORT_PATHS_SPEF=$$views/madrone_tcd_$$corner.spef PORT_PATHS_SDC=$$sdc \
-	      $(STA) -no_splash -exit scripts/port_paths.tcl > $(PORT_PATHS_DIR)/$${release}_$$corner.log 2>&1 || exit 1; \
-	    ! grep -q "^Error\|^Warning" $(PORT_PATHS_DIR)/$${release}_$$corner.log || \
-	      { echo "port paths: FAIL, see $(PORT_PATHS_DIR)/$${release}_$$corner.log"; exit 1; }; \
+	      PORT_PATHS_PLATFORM=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	      $(STA) -no_splash -exit scripts/port_paths.tcl > $$log 2>&1 || { echo "port paths: FAIL, see $$log"; exit 1; }; \
+	    ! grep -q "^Error\|^Warning\|^\[ERROR\|^\[WARNING" $$log || { echo "port paths: FAIL, see $$log"; exit 1; }; \
+	    grep "^port paths: SUMMARY " $$log >> $(PORT_PATHS_DIR)/summary.txt || \
+	      { echo "port paths: FAIL, no SUMMARY line in $$log"; exit 1; }; \
 	  done; \
 	done
-	@echo "port paths: $(PORT_PATHS_DIR)"
+	cat $(PORT_PATHS_DIR)/summary.txt
+	$(PYTHON) scripts/port_paths_agree.py --summary $(PORT_PATHS_DIR)/summary.txt --release 2.2 \
+	  --signoff $(GRADE_SIGNOFF_OUT) --tolerance 0.010
+
+# Scan chains of the final layout drawn over its placement
+.PHONY: grade-scan-picture
+grade-scan-picture: $(GRADE_RESULTS)/6_final.def
+	$(PYTHON) scripts/scan_picture.py --def $< --image $(FLOW_ROOT)/doc/images/release_2_2_scan_chains.png \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(VIEW_MACRO_LEFS)
 
 # Tie cells of the final layout, held to the sharing limits
 grade-ties:
 	$(GRADE_FLOW) flow-ties FLOW_TIE_ODB=$(GRADE_RESULTS)/6_final.odb FLOW_TIE_REPORT=$(GRADE_REPORTS)/tie_cells.rpt \
 	  FLOW_TIE_LIMITS="TIE_REPORT_FANOUT_MAX=8 TIE_REPORT_SPAN_MAX=60"
+
+# Each memory's clock lead, read, write and hold slack and pin hold buffers on the final layout, each
+# corner in a session of its own. The slow corner's leads must lie within their windows: the least
+# lead that the reads need and the most that the writes and the read data's hold allow, as
+# scripts/memory_windows.py derives them for each macro type from the release 2.1 layout's reports in
+# doc/data (specification, Release 2.2, Memory clock leads).
+GRADE_MEMORY_LEADS_DIR ?= build/memory_leads_140
+GRADE_MEMORY_LEAD_WINDOWS ?= natural0 0.40 3.72 interleaved0 0.40 3.72 natural1 0.40 3.72 interleaved1 0.40 3.72 \
+  extrinsic0 0.61 5.10 extrinsic1 0.61 5.10 nii0 0.31 4.22 nii1 0.31 4.22
+.PHONY: grade-memory-leads
+grade-memory-leads:
+	@status=0; for entry in $(VIEWS_CHECK_CORNERS); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  MEMORY_LEADS_CORNER=$$1 MEMORY_LEADS_LIBS="$(CORNER_LIBS)" MEMORY_LEADS_NETLIST=$(GRADE_RESULTS)/6_final.v \
+	    MEMORY_LEADS_SPEF=$(GRADE_VIEWS)/madrone_tcd_$$1.spef MEMORY_LEADS_SDC=$(GRADE_SDC) \
+	    MEMORY_LEADS_REPORT=$(GRADE_MEMORY_LEADS_DIR)/$$1.rpt MEMORY_LEAD_WINDOWS="$(GRADE_MEMORY_LEAD_WINDOWS)" \
+	    $(STA) -no_splash -threads 4 -exit scripts/memory_leads.tcl || status=1; \
+	done; exit $$status

@@ -422,17 +422,20 @@ foreach inst [$block getInsts] {
 }
 set chain_clocks {}
 set chain_faults {}
+set chain_orders {}
 set bad_enable 0
 for { set chain 0 } { $chain < 8 } { incr chain } {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   if { $scan_in eq "NULL" || [$scan_in getNet] eq "NULL" } {
     lappend chain_faults "chain $chain has no scan_in"
+    lappend chain_clocks ""
     continue
   }
   set net [$scan_in getNet]
   set clocks {}
   set length 0
   set previous ""
+  set order {}
   while { 1 } {
     set loads [scan_loads $net]
     if { [llength $loads] != 1 } {
@@ -447,6 +450,8 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
     if { $kind eq "port" } {
       if { $object ne "scan_out\[$chain\]" } {
         lappend chain_faults "chain $chain ends on $object"
+      } else {
+        dict set chain_orders $chain $order
       }
       if { [string match *stage1* [plain_name [$previous getName]]] } {
         lappend chain_faults "chain $chain ends on a first synchronizer stage"
@@ -460,6 +465,7 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
     }
     dict set scan_flops $inst 1
     incr length
+    lappend order $inst
     dict set clocks [source_port [[$inst findITerm CLK] getNet]] 1
     if { [source_port [[$inst findITerm SCE] getNet]] ne "scan_en" } {
       incr bad_enable
@@ -490,6 +496,102 @@ result scan_chains [expr { [llength $chain_faults] == 0 && $unchained == 0 }] \
   "[dict size $scan_flops] scan flip-flops, $unchained unchained, $spare_flops spares [lrange $chain_faults 0 3]"
 result scan_clocks [expr { $chain_clocks eq $expected }] "chains on {$chain_clocks}"
 result scan_enable [expr { $bad_enable == 0 }] "$bad_enable scan flip-flops whose SCE is not on scan_en"
+
+# Length, wire and port distances of each chain
+# Wire is the Manhattan distance between centres from the scan_in pin through every flip-flop to the
+# scan_out pin, so port buffers and hold delay cells are not points of it. The ctl_clk chain is
+# exempt from the port limit, because its registers sit by the AXI pins on the north edge.
+proc limit_setting { name } {
+  set value [env_or $name ""]
+  if { $value ne "" && (![string is double -strict $value] || $value <= 0) } {
+    result settings 0 "$name '$value' is not a positive number"
+    return invalid
+  }
+  return $value
+}
+
+proc centre { box } {
+  lassign [box_microns $box] x0 y0 x1 y1
+  return [list [expr { ($x0 + $x1) / 2.0 }] [expr { ($y0 + $y1) / 2.0 }]]
+}
+
+proc manhattan { from to } {
+  return [expr { abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]) }]
+}
+
+set wire_limit [limit_setting SCAN_WIRE_MAX]
+set port_limit [limit_setting SCAN_PORT_DISTANCE_MAX]
+set total_wire 0.0
+set measured 0
+set lengths {}
+for { set chain 0 } { $chain < 8 } { incr chain } {
+  set clock [lindex $chain_clocks $chain]
+  set ports {}
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $name]
+    if { $bterm ne "NULL" && [llength [$bterm getBPins]] > 0 } {
+      lappend ports [centre [[lindex [$bterm getBPins] 0] getBBox]]
+    }
+  }
+  if { ![dict exists $chain_orders $chain] || [llength $ports] != 2 } {
+    result scan_chain_$chain 0 "not traced from a placed scan_in\[$chain\] to a placed scan_out\[$chain\], no figures"
+    continue
+  }
+  set order [dict get $chain_orders $chain]
+  set points [list [lindex $ports 0]]
+  foreach inst $order {
+    lappend points [centre [$inst getBBox]]
+  }
+  lappend points [lindex $ports 1]
+  set wire 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set wire [expr { $wire + [manhattan $from $to] }]
+  }
+  set in_distance [manhattan [lindex $points 0] [lindex $points 1]]
+  set out_distance [manhattan [lindex $points end-1] [lindex $points end]]
+  set total_wire [expr { $total_wire + $wire }]
+  incr measured
+  dict lappend lengths $clock [llength $order]
+
+  set ok 1
+  if { $clock ne "core_clk" } {
+    set rule "exempt from the port limit"
+  } elseif { $port_limit eq "" } {
+    set rule "no port limit (SCAN_PORT_DISTANCE_MAX unset)"
+  } elseif { $port_limit eq "invalid" } {
+    set ok 0
+    set rule "port limit unreadable"
+  } else {
+    set ok [expr { $in_distance <= $port_limit && $out_distance <= $port_limit }]
+    set rule [format "port limit %.0f um" $port_limit]
+  }
+  result scan_chain_$chain $ok [format "%s, %d flip-flops, wire %.0f um, scan_in to first %.0f um, last to scan_out %.0f um, %s" \
+    $clock [llength $order] $wire $in_distance $out_distance $rule]
+}
+
+# Chains of one clock within one flip-flop of each other
+set ok [expr { $measured == 8 }]
+set spans {}
+dict for {clock counts} $lengths {
+  set shortest [tcl::mathfunc::min {*}$counts]
+  set longest [tcl::mathfunc::max {*}$counts]
+  if { $longest - $shortest > 1 } {
+    set ok 0
+  }
+  lappend spans "[llength $counts] on $clock of $shortest to $longest flip-flops"
+}
+result scan_balance $ok "chains [join $spans {, }], [expr { 8 - $measured }] not measured"
+
+# Total wire of the chains
+if { $measured < 8 } {
+  result scan_wire 0 [format "%.0f um over %d of 8 chains, the rest not measured" $total_wire $measured]
+} elseif { $wire_limit eq "" } {
+  result scan_wire 1 [format "%.0f um over 8 chains, no limit (SCAN_WIRE_MAX unset)" $total_wire]
+} elseif { $wire_limit eq "invalid" } {
+  result scan_wire 0 [format "%.0f um over 8 chains, limit unreadable" $total_wire]
+} else {
+  result scan_wire [expr { $total_wire <= $wire_limit }] [format "%.0f um over 8 chains, limit %.0f um" $total_wire $wire_limit]
+}
 
 # The scan enable has a tree of its own: buffers and inverters that feed only test-enable pins
 set tree_nets [list [[$block findBTerm scan_en] getNet]]

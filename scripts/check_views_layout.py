@@ -296,6 +296,23 @@ def read_cell_pins(paths):
     return pins
 
 
+def read_cell_directions(paths):
+    directions = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro, pin = words[1], None
+                    directions[macro] = {}
+                elif len(words) >= 2 and words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif len(words) >= 2 and words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1].rstrip(";")
+    return directions
+
+
 def read_grid(path):
     with open(path) as handle:
         match = re.search(r"^\s*MANUFACTURINGGRID\s+(\S+)\s*;", handle.read(), re.M)
@@ -518,6 +535,202 @@ class Netlist:
         for net, connection in self.connections:
             groups[self.find(net)][1].add(connection)
         return groups
+
+
+# Scan DEF
+
+def read_scan_def(path):
+    with open(path) as handle:
+        text = re.sub(r"#[^\n]*", "", handle.read())
+    header = {}
+    for key, pattern in (("design", r"^\s*DESIGN\s+(\S+)\s*;"), ("units", r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;")):
+        match = re.search(pattern, text, re.M)
+        if not match:
+            raise ReadError(f"{path}: no {key} line")
+        header[key] = match.group(1)
+    match = re.search(r"^\s*SCANCHAINS\s+(\d+)\s*;(.*?)^\s*END\s+SCANCHAINS\b", text, re.S | re.M)
+    if not match:
+        raise ReadError(f"{path}: no SCANCHAINS section")
+    body = match.group(2).replace("(", " ( ").replace(")", " ) ")
+    statements = [tokens for tokens in (part.split() for part in body.split(";")) if tokens]
+    if len(statements) != int(match.group(1)):
+        raise ReadError(f"{path}: SCANCHAINS announces {match.group(1)} chains and holds {len(statements)}")
+    return header, [scan_chain(tokens, path) for tokens in statements]
+
+
+def scan_chain(tokens, path):
+    if tokens[0] != "-" or len(tokens) < 2:
+        raise ReadError(f"{path}: unparsed scan chain: {' '.join(tokens[:6])}")
+    name = tokens[1]
+    chain = {"name": name, "partition": None, "start": None, "stop": None, "flops": None}
+    index = 2
+    while index < len(tokens):
+        if tokens[index] != "+" or index + 1 == len(tokens):
+            raise ReadError(f"{path}: chain {name}: unparsed '{' '.join(tokens[index:index + 4])}'")
+        keyword = tokens[index + 1]
+        end = index + 2
+        while end < len(tokens) and tokens[end] != "+":
+            end += 1
+        words = tokens[index + 2:end]
+        if keyword == "PARTITION" and len(words) == 1 and chain["partition"] is None:
+            chain["partition"] = words[0]
+        elif keyword in ("START", "STOP") and len(words) == 2 and words[0] == "PIN" and chain[keyword.lower()] is None:
+            chain[keyword.lower()] = plain(words[1])
+        elif keyword == "ORDERED" and chain["flops"] is None:
+            chain["flops"] = ordered_elements(words, path, name)
+        else:
+            raise ReadError(f"{path}: chain {name}: unsupported '+ {keyword} {' '.join(words[:4])}'")
+        index = end
+    for key, keyword in (("partition", "PARTITION"), ("start", "START PIN"), ("stop", "STOP PIN"), ("flops", "ORDERED")):
+        if chain[key] is None:
+            raise ReadError(f"{path}: chain {name} has no {keyword}")
+    return chain
+
+
+def ordered_elements(words, path, name):
+    elements = []
+    index = 0
+    while index < len(words):
+        instance = plain(words[index])
+        pins = {}
+        index += 1
+        while index < len(words) and words[index] == "(":
+            if index + 3 >= len(words) or words[index + 3] != ")" or words[index + 1] not in ("IN", "OUT") \
+                    or words[index + 1] in pins:
+                raise ReadError(f"{path}: chain {name}: unparsed element {instance} {' '.join(words[index:index + 4])}")
+            pins[words[index + 1]] = words[index + 2]
+            index += 4
+        elements.append((instance, pins.get("IN"), pins.get("OUT")))
+    return elements
+
+
+def trace_scan_chains(components, pins, nets, directions):
+    """Each chain from its scan_in port through buffers, hold delay cells and pairs of inverters:
+    the flip-flops in shift order, the scan_out port reached, the clock ports of the flip-flops,
+    and what stopped the trace early."""
+    net_of = {}
+    for name, connections in nets.items():
+        for connection in connections:
+            net_of[connection] = name
+
+    def scan_loads(start):
+        loads, pending, seen = [], [(start, False)], set()
+        while pending:
+            net, inverted = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for owner, terminal in sorted(nets[net]):
+                if owner == "PIN":
+                    if terminal.startswith("scan_out") and pins[terminal]["direction"] == "OUTPUT":
+                        loads.append((inverted, "port", terminal))
+                    continue
+                master = components.get(owner, "")
+                if terminal == "SCD":
+                    loads.append((inverted, "flop", owner))
+                elif terminal == "A" and re.search(r"_(buf|dlygate\w*)_\d+$", master) and (owner, "X") in net_of:
+                    pending.append((net_of[(owner, "X")], inverted))
+                elif terminal == "A" and re.search(r"_inv_\d+$", master) and (owner, "Y") in net_of:
+                    pending.append((net_of[(owner, "Y")], not inverted))
+        return loads
+
+    clock_of_net = {}
+
+    def clock_port(net):
+        path = []
+        port = None
+        for _ in range(64):
+            if net is None:
+                break
+            if net in clock_of_net:
+                port = clock_of_net[net]
+                break
+            path.append(net)
+            driver = None
+            for owner, terminal in nets[net]:
+                if owner == "PIN" and pins[terminal]["direction"] == "INPUT":
+                    port = terminal
+                elif owner != "PIN" and directions.get(components.get(owner), {}).get(terminal) == "OUTPUT":
+                    driver = owner
+            if port is not None or driver is None:
+                break
+            net = net_of.get((driver, "CLK"), net_of.get((driver, "A")))
+        for name in path:
+            clock_of_net[name] = port
+        return port
+
+    ports = sorted((int(match.group(1)), name) for name in pins
+                   for match in [re.fullmatch(r"scan_in\[(\d+)\]", name)] if match)
+    chains = []
+    for index, scan_in in ports:
+        chain = {"start": scan_in, "flops": [], "stop": None, "clocks": set(), "fault": None}
+        chains.append(chain)
+        net = net_of.get(("PIN", scan_in))
+        seen = set()
+        while chain["stop"] is None and chain["fault"] is None:
+            loads = scan_loads(net) if net else []
+            if len(loads) != 1:
+                chain["fault"] = f"forks or breaks after {len(chain['flops'])} flip-flops ({len(loads)} scan loads)"
+            elif loads[0][0]:
+                chain["fault"] = f"is inverted after {len(chain['flops'])} flip-flops"
+            elif loads[0][1] == "port":
+                chain["stop"] = loads[0][2]
+            elif loads[0][2] in seen:
+                chain["fault"] = f"reaches {loads[0][2]} twice"
+            else:
+                flop = loads[0][2]
+                seen.add(flop)
+                chain["flops"].append(flop)
+                chain["clocks"].add(clock_port(net_of.get((flop, "CLK"))))
+                net = net_of.get((flop, "Q"))
+    return chains
+
+
+def check_scan_def(args, header, components, pins, nets, mismatches):
+    scan_header, scan_chains = read_scan_def(args.scan_def)
+    print(f"Scan DEF {args.scan_def}: design {scan_header['design']}, {len(scan_chains)} chains")
+    if scan_header["design"] != header["design"][0]:
+        mismatches.add(f"scan DEF design {scan_header['design']} is not the DEF design {header['design'][0]}")
+    if scan_header["units"] != header["units"][0]:
+        mismatches.add(f"scan DEF units {scan_header['units']} are not the DEF units {header['units'][0]}")
+
+    traced = trace_scan_chains(components, pins, nets, read_cell_directions(args.cell_lef))
+    print(f"  traced from the DEF: {len(traced)} chains, {sum(len(chain['flops']) for chain in traced)} flip-flops")
+    if not traced:
+        mismatches.add("the DEF has no scan_in port")
+    written = {}
+    for chain in scan_chains:
+        if chain["start"] in written:
+            mismatches.add(f"scan DEF chains {written[chain['start']]['name']} and {chain['name']} both start at {chain['start']}")
+        written[chain["start"]] = chain
+    for chain in traced:
+        start = chain["start"]
+        if chain["fault"]:
+            mismatches.add(f"the DEF chain from {start} {chain['fault']}")
+            continue
+        clocks = sorted(str(clock) for clock in chain["clocks"])
+        print(f"  {start}: {len(chain['flops'])} flip-flops on {', '.join(clocks)} to {chain['stop']}")
+        if start not in written:
+            mismatches.add(f"the DEF chain from {start} is not in the scan DEF")
+            continue
+        scan = written.pop(start)
+        if scan["stop"] != chain["stop"]:
+            mismatches.add(f"{scan['name']} stops at {scan['stop']} in the scan DEF, {chain['stop']} in the DEF")
+        if [scan["partition"]] != clocks:
+            mismatches.add(f"{scan['name']}: partition {scan['partition']}, flip-flops on {', '.join(clocks)} in the DEF")
+        wrong_pins = [flop for flop, pin_in, pin_out in scan["flops"] if (pin_in, pin_out) != ("SCD", "Q")]
+        if wrong_pins:
+            mismatches.add(f"{scan['name']}: {len(wrong_pins)} elements without ( IN SCD ) ( OUT Q ), first {wrong_pins[0]}")
+        order = [flop for flop, _, _ in scan["flops"]]
+        if order != chain["flops"]:
+            position = next((index for index, (first, second) in enumerate(zip(order, chain["flops"])) if first != second),
+                            min(len(order), len(chain["flops"])))
+            mismatches.add(f"{scan['name']}: {len(order)} flip-flops in the scan DEF, {len(chain['flops'])} in the DEF, "
+                           f"first difference at position {position + 1}: "
+                           f"{order[position] if position < len(order) else 'end'} against "
+                           f"{chain['flops'][position] if position < len(chain['flops']) else 'end'}")
+    for start, scan in sorted(written.items()):
+        mismatches.add(f"scan DEF chain {scan['name']} from {start} is not a chain of the DEF")
 
 
 # Comparison
@@ -743,6 +956,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF")
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--netlist", required=True, help="hand-off netlist")
+    parser.add_argument("--scan-def", required=True, help="hand-off scan DEF")
     parser.add_argument("--tech-lef", required=True, help="technology LEF, for the manufacturing grid")
     parser.add_argument("--cell-lef", nargs="+", required=True, help="cell and macro LEFs, for bus pin bits")
     parser.add_argument("--keepout-fraction", type=float, default=0.2)
@@ -767,6 +981,11 @@ def main():
         before = mismatches.count
         check_netlist(args, header, components, pins, nets, mismatches)
         print(f"netlist: {'PASS' if mismatches.count == before else 'FAIL'}, {mismatches.count - before} mismatches")
+
+        print("Scan DEF against the DEF")
+        before = mismatches.count
+        check_scan_def(args, header, components, pins, nets, mismatches)
+        print(f"scan DEF: {'PASS' if mismatches.count == before else 'FAIL'}, {mismatches.count - before} mismatches")
     except (ReadError, OSError, IndexError, ValueError) as error:
         print(f"views check: FAIL, cannot read the views: {error}")
         return 1

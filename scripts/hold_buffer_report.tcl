@@ -401,6 +401,7 @@ set pin_kinds {"SCD *" "scan input SCD" "D *" "data input D" "register *" "other
   "clock gate enable" "memory *" "memory pin" "output port" "output port" "no endpoint" "no endpoint"}
 note ""
 note [format "%-48s %6s %10s" kind count area_um2]
+set kind_count {}
 foreach {pattern label} $pin_kinds {
   set count 0
   set area 0.0
@@ -410,6 +411,7 @@ foreach {pattern label} $pin_kinds {
       set area [expr { $area + [dict get $class_area $class] }]
     }
   }
+  dict set kind_count $label $count
   note [format "%-48s %6d %10.1f" $label $count $area]
 }
 
@@ -457,6 +459,19 @@ if { [info exists ::env(HOLD_BUFFERS_MAX)] && $::env(HOLD_BUFFERS_MAX) ne "" } {
     $::env(HOLD_BUFFERS_MAX)"
 } else {
   note "hold buffers: PASS, $corner corner measured, no limit given"
+}
+
+# Judge the buffers on scan inputs against their own limit when one is given
+if { [info exists ::env(HOLD_SCAN_BUFFERS_MAX)] && $::env(HOLD_SCAN_BUFFERS_MAX) ne "" } {
+  if { ![string is integer -strict $::env(HOLD_SCAN_BUFFERS_MAX)] } {
+    fail "HOLD_SCAN_BUFFERS_MAX '$::env(HOLD_SCAN_BUFFERS_MAX)' is not a count"
+  }
+  set scan_count [dict get $kind_count "scan input SCD"]
+  if { $scan_count > $::env(HOLD_SCAN_BUFFERS_MAX) } {
+    fail "$scan_count hold buffers on scan inputs exceed HOLD_SCAN_BUFFERS_MAX $::env(HOLD_SCAN_BUFFERS_MAX)"
+  }
+  note "hold buffers: PASS, $corner corner, $scan_count on scan inputs within HOLD_SCAN_BUFFERS_MAX\
+    $::env(HOLD_SCAN_BUFFERS_MAX)"
 }
 close $report
 exit 0
