@@ -125,14 +125,15 @@ set open_outputs 0
 foreach line [split $text \n] {
   set name [string trim $line]
   if { $name eq "" || [string match Found* $name] } continue
+  # A driver is a pin, or an input port, whose net carries the port's name
   set pin [get_pins -quiet $name]
-  if { $pin eq "" } {
-    set pin [get_ports -quiet $name]
-  }
-  if { $pin eq "" } {
+  if { $pin ne "" } {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif { [get_ports -quiet $name] ne "" } {
+    set net [get_nets -quiet $name]
+  } else {
     stop "cannot read the unannotated driver '$name'"
   }
-  set net [get_nets -quiet -of_objects $pin]
   if { $net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2 } {
     incr open_outputs
   } else {
