@@ -30,17 +30,17 @@ madrone_tcd-eco,throughput_mbps,31.4554
 madrone_tcd-eco,timed_endpoints,31940
 madrone_tcd-eco,wire_length_um,3.61669e+06
 madrone_tcd_140,bench_frame_cycles,7488
-madrone_tcd_140,cell_area_um2,816525
+madrone_tcd_140,cell_area_um2,815371
 madrone_tcd_140,core_area_um2,2.71236e+06
 madrone_tcd_140,die_area_um2,2.78571e+06
 madrone_tcd_140,excepted_endpoints,928
 madrone_tcd_140,exceptions,8
-madrone_tcd_140,hold_slack_ns,0.070089
+madrone_tcd_140,hold_slack_ns,0.071561
 madrone_tcd_140,max_delays_ns,61.426
 madrone_tcd_140,period_ns,7.142
-madrone_tcd_140,power_mw,79.238
-madrone_tcd_140,setup_slack_ns,0.151063
+madrone_tcd_140,power_mw,79.2771
+madrone_tcd_140,setup_slack_ns,0.098461
 madrone_tcd_140,synth_cells,35213
 madrone_tcd_140,throughput_mbps,38.2952
 madrone_tcd_140,timed_endpoints,31940
-madrone_tcd_140,wire_length_um,3.71958e+06
+madrone_tcd_140,wire_length_um,3.58501e+06
