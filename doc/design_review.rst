@@ -20,6 +20,9 @@ timer on the release 2.0 layout and on the first 2.1 trial layout.
 DR-37 to DR-55 come from a reading of the interface's control-port,
 interrupt and reset sections beside both testbenches of commit a4a38f4,
 whose cases were worked as wrong RTL versions in the simulator.
+DR-56 to DR-58 come from a trace of the release 2.1 grade, rebuilt from its
+tag, whose cases were worked with the project's own reports and with the
+timer beside sign-off's own timing report of the same layout (run 022).
 
 .. list-table::
    :header-rows: 1
@@ -361,3 +364,21 @@ whose cases were worked as wrong RTL versions in the simulator.
      - The table and DR-16 name what the runs do (``error_flag``).
      - the documents
      - done: both documents corrected
+   * - DR-56
+     - The release 2.1 chains, cut from one tree-ordered list per clock, ran 280,619 um of chain wire and started or ended up to 2,251 um from their scan ports.
+     - medium
+     - Each chain is ordered by place through a sector of its own, from its scan-in to its scan-out port, with a price on shift steps of high hold skew (``specification.rst``, Release 2.2, Scan order).
+     - ``make grade-check`` (at most 140,000 um, 700 um from the ports, chains equal within one flip-flop), ``make grade-hold-report`` (at most 20 buffers on scan inputs), the scan DEF read-back in ``grade-views-check``, ``make grade-scan-shift``; bad inputs: the 2.1 final DEF, a DEF with ``scan_in[4]`` moved 1 mm west, a DEF with chain 0 two flip-flops short, a scan DEF with two flip-flops swapped, a scan-input limit of 5
+     - passed: 121,474 um, ports within 648 um on ``core_clk``, 10 buffers on scan inputs, every chain shifted; each bad input fails its check (run 022)
+   * - DR-57
+     - On the routed 2.1 layout ``make port-paths`` read ``core_clk`` setup -0.076 ns at the slow corner where sign-off read +0.151 ns, and AXI input hold 0.037 ns at the fast corner against +0.070 ns.
+     - medium
+     - The session reads the platform's cell libraries, as sign-off does, where it read the kit's later ``libs.ref`` revision with pin capacitance ranges, and the views' parasitics are extracted by OpenROAD as sign-off extracts its own (``specification.rst``, Release 2.2, Timing session).
+     - ``scripts/port_paths_agree.py`` in ``make port-paths`` holds the worst ``core_clk`` setup, worst hold and AXI input hold to sign-off's within 10 ps at every corner; bad inputs: the session with the router's parasitics on the 2.1 layout, a missing parasitics file
+     - passed: within 0.7 ps at every corner on the 2.1 and 2.2 layouts; the router's parasitics fail by 33 ps at slow, and the missing file fails the target (run 022)
+   * - DR-58
+     - The plan bounded each memory's clock lead from below only, and the 2.1 tree built 0.93 ns on the two-port macros and 0.82 ns on ``nii0`` against 0.6 and 0.5 ns asked, with no figure for how much lead the writes and the read data's hold allow.
+     - low
+     - Each macro type has a window derived from the 2.1 layout's read, write and hold slacks (``scripts/memory_windows.py``), the tap script refuses a lead above the window less 0.1 ns, and the report fails a lead outside it (``specification.rst``, Release 2.2, Memory clock leads).
+     - ``make grade-memory-leads``; bad inputs: a window of 0.40 to 0.70 ns for ``natural0``, a 2.1 report without its ``nii1`` row
+     - passed: all eight leads inside their windows, 95 hold buffers on memory pins against 109; both bad inputs fail (run 022)

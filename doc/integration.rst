@@ -1113,7 +1113,8 @@ to 0.260 ns, where release 2.0 kept 0.320 to 0.358 ns: they change up to
 Scan
 ~~~~
 
-The chains are restitched in the order of the clock tree, so their
+Release 2.2 orders the chains by place again (see Release 2.2 below). In
+release 2.1 the chains are restitched in the order of the clock tree, so their
 members and order differ from release 2.0, and a test program written for
 the 2.0 chains does not apply. The lengths are as before: seven
 ``core_clk`` chains of 1,057 flip-flops and one ``ctl_clk`` chain of 135.
@@ -1123,3 +1124,145 @@ grade-scan-shift`` shifts every chain of the final netlist. The scan pins
 keep their buffers at the pins; a chain's first and last flip-flops now
 lie up to about 1.3 mm from its pins, which the buffers drive. The spare
 flip-flops are still on no chain.
+
+Release 2.2: the 140 MHz grade with chains by place
+---------------------------------------------------
+
+Release 2.2 replaces release 2.1 as the 140 MHz grade. It has the same
+function, clocks, budgets, abstract and spare clusters as release 2.1, and
+sign-off's ``frozen`` check compares it with the release 1.0 final DEF as
+before. The scan chains, the memories' clock taps and the hand-off
+parasitics are new (``specification.rst``, Release 2.2). Release 2.1 stays
+buildable from its tag ``v2.1``. Take the views from ``build/views_140/``
+of a release 2.2 build; the 2.1 views are superseded, since the layout
+inside the abstract changed.
+
+Views
+~~~~~
+
+* ``madrone_tcd_scan.def`` is new: the eight chains in shift order as a
+  DEF ``SCANCHAINS`` section, each from its ``scan_in`` pin through each
+  flip-flop's ``SCD`` and ``Q`` to its ``scan_out`` pin, with its clock as
+  the partition. The views' read-back traces the chains through the final
+  DEF and fails on any difference of members or order.
+* The SPEF files are extracted by OpenROAD from the final DEF, as sign-off
+  extracts its own; on the 2.2 layout they equal sign-off's value for value
+  (run 022). The Liberty views are written from them, one corner in a
+  session of its own. The views of releases 1.0 and 1.1, which the same
+  flow rebuilds from their unchanged final DEFs, take the same extraction
+  (run 023).
+
+Scan
+~~~~
+
+The chains are ordered again, so their members and order differ from
+release 2.1, and a test program written for the 2.1 chains does not apply.
+The lengths are as before. Wire is the estimate of the floorplan check,
+centre to centre with the ports, on the final layout (run 022):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - wire (um)
+     - ``scan_in`` to first flip-flop (um)
+     - last flip-flop to ``scan_out`` (um)
+   * - 0
+     - ``core_clk``
+     - 1,057
+     - 16,709
+     - 411
+     - 287
+   * - 1
+     - ``core_clk``
+     - 1,057
+     - 15,983
+     - 373
+     - 306
+   * - 2
+     - ``core_clk``
+     - 1,057
+     - 16,735
+     - 590
+     - 307
+   * - 3
+     - ``core_clk``
+     - 1,057
+     - 16,337
+     - 231
+     - 254
+   * - 4
+     - ``core_clk``
+     - 1,057
+     - 15,729
+     - 22
+     - 76
+   * - 5
+     - ``core_clk``
+     - 1,057
+     - 17,741
+     - 310
+     - 218
+   * - 6
+     - ``core_clk``
+     - 1,057
+     - 17,764
+     - 648
+     - 52
+   * - 7
+     - ``ctl_clk``
+     - 135
+     - 4,475
+     - 1,282
+     - 1,442
+
+All chains together run 121,474 um, against 280,619 um in release 2.1.
+The ``ctl_clk`` registers lie by the AXI port on the north edge, so chain
+7 starts and ends 1.3 to 1.4 mm from its pins on the south edge; the scan
+port buffers at the pins drive those nets. The picture
+``doc/images/release_2_2_scan_chains.png`` draws the chains over the
+placement.
+
+Clocks and memories
+~~~~~~~~~~~~~~~~~~~
+
+Latency from each clock pin to its sinks (``make grade-clock-tree-report``,
+run 022):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - sinks
+     - slow, min to max
+     - slow skew
+     - fast, min to max
+     - fast skew
+   * - ``core_clk``
+     - 7,399 flip-flops
+     - 1.786 to 2.070 ns
+     - 0.284 ns
+     - 0.729 to 0.874 ns
+     - 0.145 ns
+   * - ``core_clk``
+     - 10 SRAM clock pins
+     - 0.947 to 1.354 ns
+     - 0.407 ns
+     - 0.382 to 0.578 ns
+     - 0.195 ns
+   * - ``ctl_clk``
+     - 135 flip-flops
+     - 1.901 to 1.913 ns
+     - 0.011 ns
+     - 0.792 to 0.800 ns
+     - 0.008 ns
+
+The mean ``ctl_clk`` register arrival lies 0.014 to 0.031 ns before the
+mean ``core_clk`` register arrival at the three corners. The decision
+outputs and ``sym_ready`` keep 0.196 to 0.245 ns of hold slack at the fast
+corner. Each SRAM's clock leads its capture registers by 0.51 to 0.72 ns
+(single-port 512x32), 0.96 ns (two-port) and 0.57 to 0.80 ns (64x64) at the
+slow corner with the views' parasitics, each inside its window
+(``make grade-memory-leads``, run 022).

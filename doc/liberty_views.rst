@@ -848,8 +848,13 @@ port-paths`` session of 2.1 at the slow corner reads 7.22 ns from
 ``report_clock_min_period`` and a worst setup slack of -0.08 ns, much as
 its 2.0 session reads -0.13 ns where sign-off gave +0.115 ns (runs/018).
 The session figures rest on the view's SPEF, and neither is a port arc.
-Why they lie about 0.23 ns below sign-off in both releases was not traced,
-and the sign-off of the release (runs/020) judges the block's own setup.
+The gap of about 0.23 ns was traced on the 2.1 layout in run 022: the
+session read the kit's ``libs.ref`` cell libraries, whose pin capacitance
+ranges cost 0.198 ns, and the views' SPEF from the router's own
+extraction, which cost 0.043 ns. From release 2.2 the session reads the
+platform's libraries and views extracted by OpenROAD, and agrees with
+sign-off within 1 ps (``specification.rst``, Release 2.2, Timing
+session).
 
 Arcs worse than release 1.0
 ---------------------------

@@ -1353,7 +1353,8 @@ input setup.
 Scan order
 ~~~~~~~~~~
 
-The chains are stitched twice. The placement stitch of release 1.0 runs
+Release 2.2 replaces the order below with an order by place (see Release
+2.2, Scan order). The chains are stitched twice. The placement stitch of release 1.0 runs
 after the first global placement, and once the tree and the memory taps
 stand, the chains are stitched again in the order of the tree. A walk of
 each clock's tree from its port, depth first, takes at each net the load
@@ -1450,3 +1451,151 @@ register has a planned lead, so the spread is taken over every register.
 Power has a margin of 0.04 mW over release 2.0 in the limits. The tree of
 a better balance costs clock power, and every hold buffer and tie cell
 taken out saves some, so power is read at sign-off after each layout.
+
+Release 2.2: scan order, timing session and memory leads
+--------------------------------------------------------
+
+Release 2.2 is the 140 MHz grade laid out again with the release 1.1
+function and no RTL change: the same configuration
+(``signoff/madrone_tcd_140.toml``), limits and goals, the same abstract
+(outline, keep-out, pins and blockages), the same ``[frozen]`` table
+against the release 1.0 final DEF and the same 40 spare clusters. It
+replaces release 2.1 as the grade's build; release 2.1 stays buildable
+from its tag. Three things change: the order of the scan chains, the
+project's port-paths timing session, and the bounds of the memories'
+clock leads.
+
+What 2.1 left
+~~~~~~~~~~~~~
+
+The release 2.1 layout, rebuilt from its tag (run 022, sign-off slack
+equal to run 020's to the picosecond), shows:
+
+* The chains, cut from one tree-ordered list per clock, cross the block:
+  280,619 um of chain wire by the floorplan check's measure (centre to
+  centre, ports included), and first or last flip-flops up to 2,251 um
+  from their scan ports. The hold buffers on scan inputs were down to 3.
+* ``make port-paths`` read ``core_clk`` setup -0.076 ns at the slow corner
+  where sign-off read +0.151 ns on the same layout, and AXI input hold
+  0.037 ns at the fast corner against +0.070 ns.
+* The plan bounded each memory's clock lead from below only. The tree
+  built 0.93 ns on the two-port macros and 0.82 ns on ``nii0`` (sign-off's
+  extraction, slow corner), against 0.6 and 0.5 ns asked.
+
+Scan order
+~~~~~~~~~~
+
+Once the tree and the memory taps stand, each clock's scan flip-flops are
+ordered again by place (``flow/scripts/scan_place_order.tcl`` with
+``scan_order.py``). The reset synchronizers stay one unit each, first
+stage ahead of the second. The ``core_clk`` units are cut into seven
+sectors of 1,057 flip-flops each, by angle as seen from the middle of the
+scan ports on the south edge, keeping the flip-flops of one clock leaf in
+one sector; the chain whose ports lie furthest east takes the eastern
+sector. The ``ctl_clk`` chain keeps its 135 flip-flops. Each chain then
+runs the shortest path through its sector from its scan-in port to its
+scan-out port: a nearest-neighbour path, improved by reversing stretches
+(2-opt) and by moving runs of up to three units (Or-opt).
+
+A step's cost is its Manhattan length plus 100 um for each 0.01 ns of hold
+skew over 0.05 ns at the fast corner. The skew is the capture register's
+late clock arrival (the early one times 1.05 / 0.95, the constraints'
+derates) less the launch register's early arrival, less what the branch
+they share takes back. The arrivals are the tree's early arrivals at the
+fast corner with estimated wires; a chain's first flip-flop is priced as
+if the scan-in port launched 0.1 ns ahead of the mean register arrival,
+where the port budgets count from. Each chain ends on a register without
+a clear, as before. Nothing is padded: the repairs buffer what hold still
+needs.
+
+The order first planned, each clock leaf's flip-flops in a run of their
+own and the leaves ordered along the path, gave 232,286 um of chain wire
+on a trial (run 022): a leaf of the tree spans about 110 um, so a chain
+that finishes one leaf before the next walks back and forth across the
+rows. Pricing skew instead lets the path leave a leaf and come back where
+the step's skew stays small; steps whose registers share a branch within
+two levels of the leaves never exceeded the allowance on the trials.
+
+Timing session
+~~~~~~~~~~~~~~
+
+``make port-paths`` reads the platform's cell libraries, which the layout
+flow and sign-off read, and the views' parasitics, which are now extracted
+by OpenROAD from the final DEF as sign-off extracts its own. On the
+routed 2.1 layout (run 022), 0.198 ns of the setup gap and 33 ps of the
+hold gap came from the kit's ``libs.ref`` copies of the cell libraries
+(revision 0.1.4), whose input pins carry capacitance ranges of real width
+(for example 2.38 to 2.69 fF where the platform's revision 0.1.3 gives
+2.56 fF at both ends): the timer takes the top of a range on late paths
+and the bottom on early ones. The other 43 ps of setup came from the
+router's own extraction, which read about 5% more capacitance than
+OpenROAD's on the median net. With both changed, the session's worst
+``core_clk`` setup and hold lie within 0.7 ps of sign-off's at every
+corner, on the 2.1 layout and on the 2.2 layout; the target checks 10 ps.
+The timing views were rebuilt from the new parasitics.
+
+Memory clock leads
+~~~~~~~~~~~~~~~~~~
+
+Each macro type has a window of clock lead, measured as in the memory
+lead report (``make grade-memory-leads``): the mean clock arrival at the
+macro's capture registers less its latest clock pin, at the slow corner.
+A lead moves the macro's clock pins against its capture and write
+registers, so each slack at the macro moves with it one for one (the
+derates take about a tenth of that back):
+
+* the least lead is the largest of (lead - read slack) over the type's
+  macros, plus 0.1 ns in hand for the derates and the routing of a new
+  layout, rounded up;
+* the most lead is the smallest of (lead + write slack) at the slow
+  corner and of the read data's hold at the fast corner, (fast lead +
+  capture hold slack) scaled to a slow-corner lead by the ratio of the two
+  leads, rounded down.
+
+The hold of the macros' own input pins bounds the lead from below, not
+from above: a later capture clock gives the data into the macro more time
+after its clock. It shows in the hold buffers on memory pins, which the
+report counts. The windows come from the release 2.1 layout's reports
+(``doc/data/memory_leads_2_1_slow.rpt`` and ``_fast.rpt``, run 022), by
+``scripts/memory_windows.py``:
+
+.. include:: data/memory_windows.rst
+
+The tree asks for 0.5 ns on the single-port 512x32 and the 64x64 macros
+and 0.65 ns on the two-port ones (estimated wires, at the tree stage),
+above the least of each window by the drift between that estimate and the
+routed lead (up to 0.054 ns on the trials). The two-port macros' branches
+lie about 0.95 ns ahead without any tap. The tap script refuses a lead
+above 3.5, 4.9 and 4.0 ns, 0.1 ns or more under each window's top. The
+memory lead report fails a routed lead outside its window.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured by
+   * - estimated chain wire, all chains
+     - at most 140,000 um
+     - floorplan and scan check of the final layout (``make grade-check``, in ``grade-layout``)
+   * - each ``core_clk`` chain's first and last flip-flop from its scan ports
+     - at most 700 um; the ``ctl_clk`` chain is exempt, since its registers lie by the north AXI edge
+     - the same
+   * - chains of one clock
+     - equal within one flip-flop
+     - the same
+   * - hold buffers on scan inputs, in all
+     - at most 20, at most 250
+     - ``make grade-hold-report``
+   * - port-paths session against sign-off, worst ``core_clk`` setup, worst hold and AXI input hold
+     - within 10 ps at every corner
+     - ``make port-paths`` (``scripts/port_paths_agree.py``)
+   * - memory clock leads at the slow corner
+     - inside each macro's window
+     - ``make grade-memory-leads``
+   * - every release 2.1 target
+     - as in Release 2.1
+     - as in Release 2.1

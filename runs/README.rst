@@ -207,3 +207,12 @@ otherwise; an empty cell was not measured in that run.
      - 0
      - 0 (main rules)
      - 816,525 (2.1)
+   * - `022 <022_release_2_2_layout.rst>`_
+     - 1f8b0bf to 3bdbe87, c3ba18b
+     - trace of release 2.1 rebuilt from its tag; scan order trials g22a to g22e (three failed), the 2.2 candidate to the routed repair and its whole sign-off, PASS; port-paths trace; memory lead windows; bad inputs for each new check
+     - +0.098 (candidate, sign-off)
+     - 0
+     - +0.072
+     - 0
+     - 0 (main and extra rules)
+     - 815,371 (candidate)
