@@ -380,5 +380,5 @@ timer beside sign-off's own timing report of the same layout (run 022).
      - The plan bounded each memory's clock lead from below only, and the 2.1 tree built 0.93 ns on the two-port macros and 0.82 ns on ``nii0`` against 0.6 and 0.5 ns asked, with no figure for how much lead the writes and the read data's hold allow.
      - low
      - Each macro type has a window derived from the 2.1 layout's read, write and hold slacks (``scripts/memory_windows.py``), the tap script refuses a lead above the window less 0.1 ns, and the report fails a lead outside it (``specification.rst``, Release 2.2, Memory clock leads).
-     - ``make grade-memory-leads``; bad inputs: a window of 0.40 to 0.70 ns for ``natural0``, a 2.1 report without its ``nii1`` row
-     - passed: all eight leads inside their windows, 95 hold buffers on memory pins against 109; both bad inputs fail (run 022)
+     - ``make grade-memory-leads``; bad inputs: a window of 0.40 to 0.70 ns for ``natural0``, a 2.1 report without its ``nii1`` row, most leads under the built leads and under the lead asked in the tap script on a copy of the placed database
+     - passed: all eight leads inside their windows, 95 hold buffers on memory pins against 109; both bad inputs of the report fail, and the tap script brings the leads under a lower most lead or stops when it lies under the lead asked (run 022)

@@ -1221,7 +1221,10 @@ centre to centre with the ports, on the final layout (run 022):
 All chains together run 121,474 um, against 280,619 um in release 2.1.
 The ``ctl_clk`` registers lie by the AXI port on the north edge, so chain
 7 starts and ends 1.3 to 1.4 mm from its pins on the south edge; the scan
-port buffers at the pins drive those nets. The picture
+port buffers at the pins drive those nets. Its last flip-flop is
+``u_registers.s_axi_rdata[1]``, so that output port's late
+clock-to-output is 0.8 ns longer than in 2.1 (3.36 ns in the slow view);
+take it from the 2.2 views (``liberty_views.rst``, Release 2.2). The picture
 ``doc/images/release_2_2_scan_chains.png`` draws the chains over the
 placement.
 

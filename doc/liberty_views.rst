@@ -1,5 +1,5 @@
-Liberty views of releases 1.0, 1.1, 2.0 and 2.1
-================================================
+Liberty views of releases 1.0, 1.1, 2.0, 2.1 and 2.2
+====================================================
 
 Release 2.0 is the release 1.1 function rebuilt from synthesis at 140 MHz,
 with the pins of release 1.0. Release 2.1 is the same grade laid out again
@@ -1016,6 +1016,40 @@ The following were not explained:
   1.0 figure at the slow corner. Its sink was not traced.
 - Why the 2.1 session reads a worst setup slack of -0.08 ns at the slow
   corner where sign-off reads +0.151 ns (see Clocks).
+
+Release 2.2
+~~~~~~~~~~~
+
+The 2.2 views replace the 2.1 views. They come from a new layout of the
+same netlist (scan chains by place, new memory taps) and from parasitics
+extracted by OpenROAD as sign-off extracts them. ``scripts/compare_liberty.py``
+on the 2.1 views (rebuilt from tag ``v2.1``) and the 2.2 views of run 022
+lists 37 arcs of 2.2 worse than 2.1 by more than 50 ps at the slow corner,
+26 at typical and 12 at fast; against the 1.0 views, 95 at slow (103 for
+2.1). At the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs (slow corner)
+     - worse than 2.1 by
+     - cause
+   * - early clock to output of ``scan_out[0]`` and ``scan_out[3]`` to ``scan_out[7]``, late of ``scan_out[2]``
+     - 0.07 to 1.22 ns
+     - each chain now ends near its ``scan_out`` pin, so the net from the last flip-flop to the port buffer is short and the early figure falls to 2.26 to 2.92 ns; ``scan_out[2]``'s late figure rises to 3.21 ns, since its last flip-flop (``u_engine0.u_backward.window_end[16]``) drives 224 fF on its ``Q``
+   * - hold of ``scan_in[0]`` and ``scan_in[2]`` to ``scan_in[7]``
+     - 0.06 to 1.12 ns
+     - each chain now starts near its ``scan_in`` pin, so the data path to the first flip-flop is short and the hold figure rises to 1.00 to 1.38 ns, the level of the other inputs (``sym_data`` 1.3 to 1.4 ns)
+   * - late clock to output of ``s_axi_rdata[1]``
+     - 0.84 ns (2.568 to 3.364 ns)
+     - ``u_registers.s_axi_rdata[1]`` is the last flip-flop of the ``ctl_clk`` chain; its ``Q`` drives the port's buffer and a 1.44 mm net to ``scan_out[7]``'s buffer, 277 fF in all, with an edge of 0.89 ns. The port keeps 4.16 ns of output setup slack in sign-off. In 2.1 the chain ended on ``s_axi_rdata[16]``
+   * - setup of 11 ``sym_data`` and AXI inputs and of ``dec_ready``; early or late clock to output of 9 ``s_axi_rdata`` and ``dec_data`` outputs; hold of ``s_axi_arvalid`` and ``s_axi_wvalid``
+     - 0.06 to 0.17 ns
+     - the new placement and repair of the input and output paths, and the extraction; not traced path by path
+
+The chip's scan drivers must hold ``scan_in`` as long as its other inputs,
+and a chip that times ``s_axi_rdata`` must take the 2.2 views. Run 023
+lists the release run's own tables (``make liberty-tables``).
 
 Limits of this comparison
 -------------------------

@@ -1565,9 +1565,11 @@ The tree asks for 0.5 ns on the single-port 512x32 and the 64x64 macros
 and 0.65 ns on the two-port ones (estimated wires, at the tree stage),
 above the least of each window by the drift between that estimate and the
 routed lead (up to 0.054 ns on the trials). The two-port macros' branches
-lie about 0.95 ns ahead without any tap. The tap script refuses a lead
-above 3.5, 4.9 and 4.0 ns, 0.1 ns or more under each window's top. The
-memory lead report fails a routed lead outside its window.
+lie about 0.95 ns ahead without any tap. A lead above 3.5, 4.9 or
+4.0 ns, 0.1 ns or more under each window's top, is brought back under it:
+the tap script feeds the branch from lower down the tree or through delay
+stages, and stops the tree stage if neither serves. The memory lead
+report fails a routed lead outside its window.
 
 Targets
 ~~~~~~~

@@ -461,3 +461,9 @@ Each new own check or figure that can fail, on a bad input:
    * - ``make port-paths``
      - a views folder without SPEF
      - ``port paths: FAIL, see .../2.2_slow.log`` (``Error: cannot read file``)
+   * - the tap script's most lead (``RAM_CLOCK_LEAD_MAX``), on a copy of the candidate's placed database (flow variant ``g22x``)
+     - most leads of 0.80 ns on the two-port macros and 0.60 ns on ``nii0``, under their 0.92 and 0.75 ns
+     - ``FLW-1027 extrinsic0: branch fed from clknet_leaf_1_core_clk through its tap and 0 delay stages, capture registers 0.751 ns behind the memory (at most 0.800)``, ``extrinsic1`` 0.758 ns with 1 delay stage, ``nii0`` 0.538 ns
+   * - the same
+     - a most lead of 0.40 ns for ``nii1``, under the 0.5 ns asked
+     - ``ERROR FLW-1025 nii1: most lead 0.400 ns is below the least, 0.500 ns.``, the tree stage stops
