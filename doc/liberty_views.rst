@@ -1048,8 +1048,26 @@ lists 37 arcs of 2.2 worse than 2.1 by more than 50 ps at the slow corner,
      - the new placement and repair of the input and output paths, and the extraction; not traced path by path
 
 The chip's scan drivers must hold ``scan_in`` as long as its other inputs,
-and a chip that times ``s_axi_rdata`` must take the 2.2 views. Run 023
-lists the release run's own tables (``make liberty-tables``).
+and a chip that times ``s_axi_rdata`` must take the 2.2 views. The tables
+below are those of the release run (run 023, ``make liberty-tables`` on
+the views of releases 1.0, 1.1 and 2.2 of commit 050dc4a), copied into
+``doc/data``. The 1.0 and 1.1 views there carry OpenROAD's extraction,
+like the 2.2 views, and their read-back lies within 6 ps of sign-off's.
+
+Slow corner, release 2.2
+''''''''''''''''''''''''
+
+.. include:: data/liberty_tables_2_2_slow.rst
+
+Typical corner, release 2.2
+'''''''''''''''''''''''''''
+
+.. include:: data/liberty_tables_2_2_typ.rst
+
+Fast corner, release 2.2
+''''''''''''''''''''''''
+
+.. include:: data/liberty_tables_2_2_fast.rst
 
 Limits of this comparison
 -------------------------

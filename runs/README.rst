@@ -216,3 +216,12 @@ otherwise; an empty cell was not measured in that run.
      - 0
      - 0 (main and extra rules)
      - 815,371 (candidate)
+   * - `023 <023_release_2_2_signoff.rst>`_
+     - 050dc4a
+     - release-bar sign-off of releases 1.0, 1.1 and 2.2 from a fresh clone, PASS for all three; 1.0 and 1.1 DEFs unchanged, the 2.2 DEF that of run 022
+     - +0.098 (2.2)
+     - 0
+     - +0.072 (2.2)
+     - 0
+     - 0 (main rules)
+     - 815,371 (2.2)
