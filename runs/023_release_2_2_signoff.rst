@@ -161,8 +161,10 @@ The port-paths step of this run (``make port-paths``, with
   port paths agree: PASS, release 2.2 within 0.01 ns of sign-off at every corner
 
 CI on a clean clone of commit c3ba18b with an empty HOME gave ``ci: 13
-passed, 0 failed`` in 25 minutes 52 seconds (run 022); the commits since
-change no CI step.
+passed, 0 failed`` in 25 minutes 52 seconds with a sign-off DRC running
+beside it (run 022). On a clean clone of the tagged release commit 3303580,
+with an empty HOME and nothing else running, 16:19 to 16:43, it gave
+``ci: 13 passed, 0 failed`` in 23 minutes 48 seconds.
 
 What stays open
 ---------------
