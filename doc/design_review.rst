@@ -23,6 +23,10 @@ whose cases were worked as wrong RTL versions in the simulator.
 DR-56 to DR-58 come from a trace of the release 2.1 grade, rebuilt from its
 tag, whose cases were worked with the project's own reports and with the
 timer beside sign-off's own timing report of the same layout (run 022).
+DR-59 to DR-62 come from a trace of the testbench's build time at each
+commit since release 2.1, whose cases were worked with Verilator's own
+statistics and with cut-down benches, and from the proof gaps listed with
+release 2.1.1 (run 024).
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +386,9 @@ timer beside sign-off's own timing report of the same layout (run 022).
      - Each macro type has a window derived from the 2.1 layout's read, write and hold slacks (``scripts/memory_windows.py``), the tap script refuses a lead above the window less 0.1 ns, and the report fails a lead outside it (``specification.rst``, Release 2.2, Memory clock leads).
      - ``make grade-memory-leads``; bad inputs: a window of 0.40 to 0.70 ns for ``natural0``, a 2.1 report without its ``nii1`` row, most leads under the built leads and under the lead asked in the tap script on a copy of the placed database
      - passed: all eight leads inside their windows, 95 hold buffers on memory pins against 109; both bad inputs of the report fail, and the tap script brings the leads under a lower most lead or stops when it lies under the lead asked (run 022)
+   * - DR-59
+     - Verilator's conversion of the bench took 315 s (release 1.0) and 758 s (release 1.1) on one thread, against 9.7 s before commit a4b3a32 (release 1.1 since 3605413), and 289 of the 313 s went to its gate pass. Every test ran inside one process, the dispatcher ``run_test`` was called twice, and each of about 200 control-port calls expanded the full three-channel handshake.
+     - medium
+     - Each test runs in a process of its own, started by ``run_test`` through the ``test_request`` event, and ``axi_write`` and ``axi_read`` are requests to one write and one read driver process (``specification.rst``, Verification).
+     - ``scripts/bench_build_time.py`` at each commit and on cut-down benches (``--variant called-once``, ``only=NAME``); ``scripts/bench_logs_compare.py`` against the release 2.2 run's logs; ``make bench-faults``; the three mutant draws of each release; bad inputs: a log with one cycle number changed, a missing log
+     - passed: 5.9 s (1.0), 8.8 s (1.1) and 6.6 s (140 MHz) in the sign-off bench check, every run's bench lines equal in all three configurations, 45 of 45 faults caught with the same lines; both bad inputs fail the comparison (run 024)
