@@ -181,7 +181,7 @@ signoff:
 	LOG_DIR=build/signoff/logs scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 # What CI runs on every landing
-# The three configurations' source checks run side by side, since each builds its testbench three times
+# The three configurations' source checks share nothing, so they run side by side
 CI_STEPS := model-test unit-tests bench-faults signoff-function+eco-function+grade-function synth equiv flow-ci \
   equiv-flow scan-shift reset-paths early xcheck eco-xcheck
 ci:
