@@ -13,7 +13,7 @@ SIGNOFF_CONFIG := signoff/madrone_tcd.toml
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci model-test cases unit-tests signoff-function early signoff signoff-layout signoff-run reset-paths reset-paths-routed \
+.PHONY: help ci model-test cases unit-tests signoff-function bench-build-time early signoff signoff-layout signoff-run reset-paths reset-paths-routed \
   views-check views-check-layout views-check-timing clock-tree-report cell-counts clean
 
 help:
@@ -22,6 +22,7 @@ help:
 	@echo "make cases            regenerate tests/cases from the model"
 	@echo "make unit-tests       the unit testbenches (tb/unit)"
 	@echo "make bench-faults     wrong RTL versions (tb/faults), each of which a testbench run must catch"
+	@echo "make bench-build-time the testbench's build time in both releases (BENCH_TIME_COMMIT, default HEAD)"
 	@echo "make proofs           proofs that surviving mutants change no output (proofs-bad: their bad inputs)"
 	@echo "make synth            synthesis"
 	@echo "make flow-ci          layout through placement repair, with its checks"
@@ -48,6 +49,17 @@ unit-tests:
 # Sign-off groups that need only the sources
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+# Testbench build time of one commit (default HEAD) in both releases, as the sign-off bench check builds it
+BENCH_TIME_COMMIT ?= HEAD
+BENCH_TIME_DIR ?= build/bench_time
+bench-build-time:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench --out $(BENCH_TIME_DIR)/design
+	for release in 1.0 1.1; do \
+	  $(PYTHON) scripts/bench_build_time.py --commit $(BENCH_TIME_COMMIT) --config $$release --compile \
+	    --models $(BENCH_TIME_DIR)/design/design/bench/models.sv --probe $(BENCH_TIME_DIR)/design/design/probe.sv \
+	    --work $(BENCH_TIME_DIR)/$$release || exit 1; \
+	done
 
 # Constraints and taps of the placed layout, in every mode and corner
 early: $(PLACED_DEF)

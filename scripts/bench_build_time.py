@@ -83,7 +83,10 @@ def make_variant(bench, variant):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="time the sign-off bench build of one commit")
+    parser = argparse.ArgumentParser(
+        description="time the sign-off bench build of one commit; prints commit, configuration, wall, conversion "
+        "and CPU seconds, threads, C++ megabytes and files, the two largest files, elapsed seconds and, with "
+        "--compile, the seconds of the C++ build")
     parser.add_argument("--repo", default=".")
     parser.add_argument("--commit", required=True, help="a commit, or 'work' for the work tree")
     parser.add_argument("--config", choices=["1.0", "1.1"], required=True)
@@ -96,6 +99,8 @@ def main():
                         "(run_test called once for all tests of a run), on the commit's own bench")
     parser.add_argument("--extra", default="", help="more Verilator options, for a statistics run")
     parser.add_argument("--keep", action="store_true", help="keep the generated C++")
+    parser.add_argument("--compile", action="store_true",
+                        help="also compile the C++ as the bench check does (four jobs, -O1) and time it")
     args = parser.parse_args()
 
     work = os.path.abspath(args.work)
@@ -143,16 +148,28 @@ def main():
     if not report or not built:
         fail(f"no Verilator report line in {work}/build.log")
     obj = os.path.join(work, "obj")
+    compile_time = ""
+    if args.compile:
+        start = time.monotonic()
+        with open(os.path.join(work, "compile.log"), "w") as log:
+            built_ok = subprocess.run(["make", "-s", "-C", obj, "-f", "Vbench.mk", "-j", "4", "OPT_FAST=-O1",
+                                       "OPT_GLOBAL=-O1", "OBJCACHE="], stdout=log, stderr=subprocess.STDOUT)
+        if built_ok.returncode:
+            fail(f"the C++ build exited {built_ok.returncode} (see {work}/compile.log)")
+        compile_time = f",{time.monotonic() - start:.1f}"
     sizes = sorted(((os.path.getsize(os.path.join(obj, name)), name) for name in os.listdir(obj)
                     if name.endswith(".cpp")), reverse=True)
     largest = " ".join(f"{name}:{size / 1e6:.1f}MB" for size, name in sizes[:2])
     if not args.keep:
         for name in os.listdir(obj):
+            if name.endswith((".o", ".a")) or name == "bench":
+                os.remove(os.path.join(obj, name))
+                continue
             if name.endswith((".cpp", ".h")) and not name.endswith("__stats.txt"):
                 os.remove(os.path.join(obj, name))
     print(f"{args.commit},{args.config},{float(report.group(1)):.1f},{float(report.group(3)):.1f},"
           f"{float(report.group(4)):.1f},{report.group(5)},{built.group(1)},{built.group(2)},{largest},"
-          f"{elapsed:.1f}")
+          f"{elapsed:.1f}{compile_time}")
 
 
 if __name__ == "__main__":
