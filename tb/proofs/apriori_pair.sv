@@ -3,7 +3,9 @@
 // Engine 1 is shared. Each crossbar takes engine 1's request with one of the
 // two engine 0 requests, and both see the same RAM data and output reads.
 module apriori_pair #(
-  parameter bit LEMMAS = 1'b1
+  parameter bit LEMMAS = 1'b1,
+  parameter bit EARLY_END = 1'b0,
+  parameter bit SAME_REQUEST = 1'b0
 ) (
   input logic        core_clk,
   input logic        core_rst_n,
@@ -206,8 +208,18 @@ module apriori_pair #(
     assert (u_engine0.u_clock_gate.u_cell.enable_latch == u_engine0_mutant.u_clock_gate.u_cell.enable_latch);
     assert (g_crossbar[0].u_crossbar.read_swap_delay == g_crossbar[1].u_crossbar.read_swap_delay);
     if (u_engine0_mutant.u_sequencer.apriori_read) assert (u_engine0.u_sequencer.apriori_read);
-    if (u_engine0_mutant.u_sequencer.apriori_read) assert (u_engine0_mutant.u_sequencer.read_offset == 9'd0);
+    if (!EARLY_END && u_engine0_mutant.u_sequencer.apriori_read)
+      assert (u_engine0_mutant.u_sequencer.read_offset == 9'd0);
+    if (EARLY_END && u_engine0_mutant.u_sequencer.apriori_read)
+      assert (u_engine0_mutant.u_sequencer.read_offset <= 9'd447);
+    if (EARLY_END && u_engine0.u_sequencer.apriori_read != u_engine0_mutant.u_sequencer.apriori_read)
+      assert (u_engine0_mutant.u_sequencer.read_offset >= 9'd448);
   end
+  end
+
+  // bad claim: the mutant's request itself equals the original's
+  if (SAME_REQUEST) begin : g_same_request
+    always_comb assert (apriori_read[2] == apriori_read[0]);
   end
 
 endmodule

@@ -361,4 +361,10 @@ module engine_gate #(
 
   end
 
+`ifdef DATA_SIDE
+`define ORIGINAL_ENGINE u_original
+`define MUTANT_ENGINE u_mutant
+`include "engine_data.svh"
+`endif
+
 endmodule

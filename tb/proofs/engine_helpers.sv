@@ -186,4 +186,10 @@ module engine_helpers (
   end
 `endif
 
+`ifdef DATA_SIDE
+`define ORIGINAL_ENGINE u_control.u_original
+`define MUTANT_ENGINE u_control.u_mutant
+`include "engine_data.svh"
+`endif
+
 endmodule

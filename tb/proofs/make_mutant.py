@@ -60,6 +60,15 @@ MUTANTS = {
          "end else if (half_start) begin\n      busy <= 1'b1;",
          "end else if (1'b0) begin\n      busy <= 1'b1;"),
     ],
+    # bad input: busy never cleared, and the top offset of each window read from the buffer instead of the staging register
+    "sequencer_busy_bypass": [
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "end else if (half_done) begin\n      busy <= 1'b0;",
+         "end else if (1'b0) begin\n      busy <= 1'b0;"),
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "assign gamma_bypass = ahead_first & (~last_slot | (LAST == WINDOW));",
+         "assign gamma_bypass = 1'b0;"),
+    ],
     # seed 3 survivor 0: engine 0's a priori request inverted at the last offset, so it is high for offset 0 alone
     "sequencer_apriori_read": [
         ("tcd_window_sequencer.sv", "tcd_window_sequencer",
@@ -71,6 +80,24 @@ MUTANTS = {
         ("tcd_window_sequencer.sv", "tcd_window_sequencer",
          "apriori_read <= ~zero_apriori;",
          "apriori_read <= 1'b1;"),
+    ],
+    # --seed 1 survivor 0: engine 0's a priori request ends after offset 447 in place of 511
+    "sequencer_apriori_early": [
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "apriori_read <= apriori_read & (read_offset != 9'd511);",
+         "apriori_read <= apriori_read & (read_offset != 9'd447);"),
+    ],
+    # bad input: the same early end after offset 7, for a short counterexample
+    "sequencer_apriori_early_7": [
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "apriori_read <= apriori_read & (read_offset != 9'd511);",
+         "apriori_read <= apriori_read & (read_offset != 9'd7);"),
+    ],
+    # --seed 1 survivor 100: engine 1's window top steps by 24 in place of 16
+    "sequencer_top_step": [
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "next_top <= next_top + 10'(WINDOW);",
+         "next_top <= next_top + 10'(WINDOW + 8);"),
     ],
     # seed 3 survivor 96: engine 1's ahead_offset[8] cleared at load_start instead of held
     "sequencer_ahead_offset_bit8": [

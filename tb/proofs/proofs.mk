@@ -18,16 +18,24 @@ PROOF_RUNS := \
   engine_helpers:gamma_valid \
   normalizer:common \
   engine_gate:gate \
+  engine_gate:gate_data \
+  normalizer:step \
   engine_steps:ahead_offset \
   engine_steps:offset_kept \
   apriori_pair:apriori_read \
+  apriori_early:apriori_early \
+  offset_pair:top_step \
   symbol_write:interleaved_kept
 
 # Still undecided at their time-out, so they stay open and out of the default list
 PROOF_OPEN_RUNS := \
   engine_control:busy \
   engine_control:gamma_valid \
-  engine_clock_enable:busy
+  engine_clock_enable:busy \
+  normalizer:loop_first \
+  normalizer:loop_second \
+  normalizer:loop_common \
+  normalizer:loop_shift
 PROOF_BAD_RUNS := \
   normalizer:bad \
   half_end:bad \
@@ -36,11 +44,18 @@ PROOF_BAD_RUNS := \
   engine_clock_enable:bad_gamma_valid \
   engine_helpers:bad \
   engine_helpers:bad_gamma_valid \
+  engine_helpers:bad_busy_data \
+  engine_helpers:bad_gamma_valid_data \
   normalizer:bad_common \
+  normalizer:bad_loop \
+  normalizer:bad_step \
   engine_gate:bad_gate \
+  engine_gate:bad_gate_data \
   engine_steps:bad_ahead_offset \
   engine_steps:bad_offset_kept \
   apriori_pair:bad_apriori_read \
+  apriori_early:bad_apriori_early \
+  offset_pair:bad_top_offset \
   symbol_write:bad_interleaved \
   symbol_write:bad_shadow
 
@@ -48,7 +63,8 @@ PROOF_MUTANTS := normalizer_first normalizer_second normalizer_lane normalizer_p
   engine_gate_open engine_gate_late load_interleaved_kept load_interleaved_skip
 ENGINE_MUTANTS := sequencer_busy sequencer_gamma_valid sequencer_busy_set sequencer_gamma_early \
   sequencer_apriori_read sequencer_apriori_first_half sequencer_ahead_offset_bit8 sequencer_ahead_offset_kept \
-  sequencer_window_top_plus_one
+  sequencer_window_top_plus_one sequencer_busy_bypass sequencer_apriori_early sequencer_apriori_early_7 \
+  sequencer_top_step
 
 .PHONY: proofs proofs-bad proofs-open proof-sources
 
@@ -56,7 +72,7 @@ ENGINE_MUTANTS := sequencer_busy sequencer_gamma_valid sequencer_busy_set sequen
 proof-sources:
 	rm -rf $(PROOF_SOURCES)
 	mkdir -p $(PROOF_SOURCES)
-	cp rtl/*.sv tb/proofs/*.sv tb/proofs/*.v tb/proofs/*.sby tb/proofs/*.ys tb/proofs/count_rises.py tb/scan/sg13g2_slgcp_1.v \
+	cp rtl/*.sv tb/proofs/*.sv tb/proofs/*.v tb/proofs/*.sby tb/proofs/*.svh tb/proofs/*.ys tb/proofs/count_rises.py tb/scan/sg13g2_slgcp_1.v \
 	  $(PROOF_SOURCES)/
 	for mutant in $(PROOF_MUTANTS); do \
 	  $(PYTHON) tb/proofs/make_mutant.py $$mutant $(PROOF_SOURCES)/$$mutant.sv || exit 1; \
@@ -77,6 +93,13 @@ proofs: proof-sources
 	echo "proof: half_end_reach"; \
 	(cd $(PROOF_SOURCES) && $(YOSYS) -q -l ../half_end_reach.log -s half_end_reach.ys > /dev/null 2>&1 && \
 	  $(PYTHON) count_rises.py half_end_reach.vcd) || failed=1; \
+	for cone in apriori_cone offset_cone; do \
+	  echo "proof: $$cone"; \
+	  (cd $(PROOF_SOURCES) && $(YOSYS) -q -l ../$$cone.log -s $$cone.ys > /dev/null 2>&1); \
+	  status=$$?; \
+	  if [ $$status -ne 0 ]; then echo "proof: $$cone FAIL (exit $$status)"; grep -h "ERROR" $(PROOF_DIR)/$$cone.log; failed=1; \
+	  else echo "proof: $$cone PASS"; fi; \
+	done; \
 	for run in $(PROOF_RUNS); do \
 	  file=$${run%%:*}; task=$${run##*:}; \
 	  echo "proof: $$file $$task"; \
@@ -98,6 +121,12 @@ proofs-bad: proof-sources
 	if [ $$status -ne 0 ] && grep -q "unproven \$$equiv cells in 'equiv_status -assert'" $(PROOF_DIR)/done_pair_bad.log; then \
 	  echo "proof: done_pair_bad unproven, as it must"; \
 	else echo "proof: done_pair_bad FAIL: proven or not run (exit $$status)"; failed=1; fi; \
+	echo "proof: offset_cone_bad (must fail)"; \
+	(cd $(PROOF_SOURCES) && $(YOSYS) -q -l ../offset_cone_bad.log -s offset_cone_bad.ys > /dev/null 2>&1); \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "selection is not empty" $(PROOF_DIR)/offset_cone_bad.log; then \
+	  echo "proof: offset_cone_bad reaches another output, as it must"; \
+	else echo "proof: offset_cone_bad FAIL: passed or not run (exit $$status)"; failed=1; fi; \
 	for run in $(PROOF_BAD_RUNS); do \
 	  file=$${run%%:*}; task=$${run##*:}; \
 	  echo "proof: $$file $$task (must fail)"; \
