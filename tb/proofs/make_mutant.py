@@ -99,6 +99,12 @@ MUTANTS = {
          "next_top <= next_top + 10'(WINDOW);",
          "next_top <= next_top + 10'(WINDOW + 8);"),
     ],
+    # release 1.1 default-draw survivor 31 of the release run: engine 1's next_top bit 0 stuck at 1 in the step
+    "sequencer_top_odd": [
+        ("tcd_window_sequencer.sv", "tcd_window_sequencer",
+         "next_top <= next_top + 10'(WINDOW);",
+         "next_top <= (next_top | 10'd1) + 10'(WINDOW);"),
+    ],
     # seed 3 survivor 96: engine 1's ahead_offset[8] cleared at load_start instead of held
     "sequencer_ahead_offset_bit8": [
         ("tcd_window_sequencer.sv", "tcd_window_sequencer",

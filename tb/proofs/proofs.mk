@@ -25,6 +25,7 @@ PROOF_RUNS := \
   apriori_pair:apriori_read \
   apriori_early:apriori_early \
   offset_pair:top_step \
+  offset_pair:top_odd \
   symbol_write:interleaved_kept
 
 # Still undecided at their time-out, so they stay open and out of the default list
@@ -64,7 +65,7 @@ PROOF_MUTANTS := normalizer_first normalizer_second normalizer_lane normalizer_p
 ENGINE_MUTANTS := sequencer_busy sequencer_gamma_valid sequencer_busy_set sequencer_gamma_early \
   sequencer_apriori_read sequencer_apriori_first_half sequencer_ahead_offset_bit8 sequencer_ahead_offset_kept \
   sequencer_window_top_plus_one sequencer_busy_bypass sequencer_apriori_early sequencer_apriori_early_7 \
-  sequencer_top_step
+  sequencer_top_step sequencer_top_odd
 
 .PHONY: proofs proofs-bad proofs-open proof-sources
 
