@@ -391,4 +391,22 @@ release 2.1.1 (run 024).
      - medium
      - Each test runs in a process of its own, started by ``run_test`` through the ``test_request`` event, and ``axi_write`` and ``axi_read`` are requests to one write and one read driver process (``specification.rst``, Verification).
      - ``scripts/bench_build_time.py`` at each commit and on cut-down benches (``--variant called-once``, ``only=NAME``); ``scripts/bench_logs_compare.py`` against the release 2.2 run's logs; ``make bench-faults``; the three mutant draws of each release; bad inputs: a log with one cycle number changed, a missing log
-     - passed: 5.9 s (1.0), 8.8 s (1.1) and 6.6 s (140 MHz) in the sign-off bench check, every run's bench lines equal in all three configurations, 45 of 45 faults caught with the same lines; both bad inputs fail the comparison (run 024)
+     - passed: conversion 6.4 s (1.0) and 8.4 s (1.1) on an idle machine against 246.6 and 652.9 s, and 5.2, 5.2 and 8.5 s (140 MHz) in the release run's bench checks; the C++ build on one job stays at 178 and 253 s, as before release 2.1.1; every run's bench lines equal in all three configurations, 45 of 45 faults caught with the same lines; both bad inputs fail the comparison (run 024)
+   * - DR-60
+     - The proofs of the window sequencer's ``busy`` and ``gamma_valid`` survivors and of the open clock gate compared the engine's control outputs only, and that the data registers behind the gate hold was argued in words.
+     - medium
+     - ``engine_helpers.sby busy`` and ``gamma_valid`` and the new ``engine_gate.sby gate_data`` keep the whole engine and compare the extrinsic data, the NII write data and the recursion end vectors whenever they are used (``tb/proofs/README.rst``).
+     - ``make proofs``; bad inputs: a busy mutant that also bypasses the window top's staging register, and the data claimed equal at every step for the ``gamma_valid`` and gate mutants
+     - passed: all three proofs by k-induction (381 to 467 s), each bad input gives a counterexample at step 1 to 29; the shared data inputs and the common zero start stay argued (run 024)
+   * - DR-61
+     - The normalizer proofs ended in an induction over cycles written in ``tb/proofs/README.rst``.
+     - low
+     - ``normalizer.sby step`` checks the recursions' part of the step: a common offset in every vector stays common and the staging outputs are equal. The normalizer's part, a shifted window-end vector giving the original word plus the mutant's offset, follows from the ``shift`` and mutant lemmas and stays written.
+     - ``make proofs``; ``make proofs-open`` for the four ``loop`` tasks with the normalizer inside; bad inputs: a stored lane allowed to wrap, the lane-5 mutant in the loop model
+     - partly passed: ``step`` passes in 129 s and both bad inputs fail at step 1; the ``loop`` tasks stayed undecided at 1,800 s in five versions and are listed as open (run 024)
+   * - DR-62
+     - The ``--seed 1`` draw, a draw of its own apart from the default one, had never been run. On the bench of commit b4a9007 and on the new one it leaves two survivors in both releases: engine 0's a priori request ending after offset 447 (bit 6 of 511 inverted) and engine 1's window top stepped by 24 (bit 3 of ``WINDOW`` inverted), 29 of 30 and 19 of 20. In the release run of release 2.2.1, the release 1.1 default draw left a third survivor, engine 1's window top with bit 0 stuck at 1 in the step, which the sign-off command's own proof had decided in an ordinary draw but left undecided beside the other configurations' checks.
+     - low
+     - None of the three changes an output. The crossbar ORs both engines' requests and takes the write offset from engine 0 whenever it writes, so engine 1's offsets reach only the write address pins of an idle RAM; proofs of all three are in ``tb/proofs``.
+     - ``apriori_early.sby apriori_early``, ``offset_pair.sby top_step`` and ``top_odd``, ``apriori_cone.ys``, ``offset_cone.ys``; bad inputs: the requests claimed equal on a mutant that ends after offset 7, the offsets claimed equal for the window top stepped by 24, the cone check from ``ahead_slot``
+     - passed: the three proofs in 2 to 4 s each by k-induction, both cone checks pass, and the bad inputs fail at step 23, at step 45 and on the cone; the third survivor is equal at the register, whose bit 0 is always 1 (run 024)

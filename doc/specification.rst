@@ -812,8 +812,8 @@ and every control-port access is a request to one of two driver processes,
 one for writes and one for reads. Keep new tests and accesses in this
 form. Verilator expands every task call where it stands, and the time of
 its gate pass grows far faster than the size of one process, so the single
-dispatcher of release 2.1.1 took 5 minutes (release 1.0) and 13 minutes
-(release 1.1) to convert, against 6 and 9 s now (runs/024).
+dispatcher of release 2.1.1 took 247 s (release 1.0) and 653 s (release
+1.1) to convert on an idle machine, against 6.4 and 8.4 s now (runs/024).
 ``scripts/bench_build_time.py`` times the build of one commit as the
 sign-off bench check makes it.
 

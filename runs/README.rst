@@ -225,3 +225,12 @@ otherwise; an empty cell was not measured in that run.
      - 0
      - 0 (main rules)
      - 815,371 (2.2)
+   * - `024 <024_testbench_conversion_time.rst>`_
+     - ee9a663
+     - testbench conversion traced to one process holding every test and fixed (246.6 and 652.9 s to 6.4 and 8.4 s); proof gaps of 2.1.1 closed or listed; release-bar sign-off of releases 1.0, 1.1 and 2.2 from a fresh clone, PASS for all three, DEFs unchanged
+     - +0.098 (2.2)
+     - 0
+     - +0.072 (2.2)
+     - 0
+     - 0 (main rules)
+     - 815,371 (2.2)
