@@ -242,7 +242,7 @@ thread; the C++ build is the bench check's (``make -j 4``, ``-O1``).
      - 178.2 s / 253.0 s
    * - CI (``.ci/run``, clean clone, empty HOME, nothing else running)
      - 23 min 48 s on 3303580 (runs/023); 1,446 s on 9db508a, 1,081 s of it in the three source checks (runs/021)
-     - on the tagged release commit (below)
+     - 512 s (8 min 32 s) on the tagged release commit 4f92fa9, 227 s of it in the three source checks (below)
    * - release run (``make signoff RELEASE=--release``, clean clone)
      - 165 min on the release 2.2 commit (runs/023)
      - 132 min on b568143, 128 min on ee9a663 (below)
@@ -407,8 +407,43 @@ steps 1,880 s together.
 CI
 --
 
-CI runs ``.ci/run`` on a clean clone of the tagged release commit with an
-empty HOME and nothing else running; its figures follow the tag.
+``.ci/run`` on a clean clone of the tagged release commit 4f92fa9
+(``v2.2.1``), with an empty HOME and nothing else running, 00:22:28 to
+00:31:00 on 2026-12-22, gave ``ci: 13 passed, 0 failed`` in 512 s
+(8 minutes 32 seconds), against 23 minutes 48 seconds on the release 2.2
+commit (runs/023). The steps, from the lines of ``scripts/run_steps.sh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - seconds
+   * - ``model-test``
+     - 22
+   * - ``unit-tests``
+     - 51
+   * - ``bench-faults``
+     - 42
+   * - ``signoff-function``, ``eco-function`` and ``grade-function``, side by side
+     - 227 (1,081 on 9db508a, runs/021)
+   * - ``synth``
+     - 7
+   * - ``equiv``
+     - 12
+   * - ``flow-ci``
+     - 37
+   * - ``equiv-flow``
+     - 19
+   * - ``scan-shift``
+     - 10
+   * - ``reset-paths``
+     - 25
+   * - ``early``
+     - 55
+   * - ``xcheck``, ``eco-xcheck``
+     - 1 each
+
+The remaining 3 s went to installing pytest and to make.
 
 What stays open
 ---------------
