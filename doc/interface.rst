@@ -157,7 +157,8 @@ The block accepts one symbol per cycle while it loads. ``sym_ready`` is
 high from the start of a frame to its last symbol, whether or not symbols
 are offered, and it stays low while the symbol RAMs hold a frame that is not yet decoded, while
 ``CTRL.enable`` is clear between frames, and while the core domain is in
-reset. The source may stall at any time.
+reset. A frame starts with its first accepted symbol. Until then
+``sym_ready`` follows ``CTRL.enable``. The source may stall at any time.
 
 The load unit counts the symbols of a frame from 0.
 
@@ -176,7 +177,8 @@ Decision output
 
 After the twelfth half-iteration the block sends 128 beats of 16 bits,
 ``dec_last`` on the last one. ``dec_data`` and ``dec_last`` hold while
-``dec_valid`` is high and ``dec_ready`` low. ``dec_last`` is low in every
+``dec_valid`` is high and ``dec_ready`` low. ``dec_valid``, once high, stays
+high until its beat is accepted or a core reset drops it. ``dec_last`` is low in every
 cycle in which ``dec_valid`` is low. The sink may stall at any
 time. The next frame's symbols load while the output is stalled, but its
 decoding starts only after the last beat of the previous frame has been
@@ -237,13 +239,18 @@ lowest address bits are ignored.
      - bits 31:0, no effect on the block
 
 Bits not listed read as zero and ignore writes. ``s_axi_wstrb`` selects the
-bytes written. A read or write of an address of 0x18 or above gets ``SLVERR``
+bytes written. A read returns each field as it stands just before the
+ctl_clk edge at which ``s_axi_rvalid`` rises, the first after the read is
+accepted. A read or write of an address of 0x18 or above gets ``SLVERR``
 (``2'b10``), reads return zero, and writes have no effect. Every other
 access gets ``OKAY``.
 
 ``busy`` is set while the core loads, decodes or sends a frame, and is the
 OR of ``loading``, ``decoding`` and ``sending``. ``loading`` is set from the first accepted symbol of a frame until its decoding starts, so it includes a loaded frame that waits for the previous frame's output, and it clears when an early ``sym_last`` drops the frame. ``frame_done`` is set when
-the last beat of a frame is accepted. ``sym_error`` is set on every framing
+the last beat of a frame is accepted. ``FRAME_COUNT`` counts, and
+``sending`` clears, at the edge that sets ``frame_done``. ``loading`` rises
+at the edge that accepts a frame's first symbol. ``loading`` hands over to
+``decoding``, and ``decoding`` to ``sending``, at one core_clk edge. ``sym_error`` is set on every framing
 error that ``ERROR_COUNT`` counts, also while the count is saturated. ``irq``
 is high while ``frame_done`` and ``irq_enable`` are both set, or while
 ``sym_error`` and ``error_irq_enable`` are both set. Release 1.0 has neither
@@ -252,7 +259,8 @@ bit 2 read zero, and its ``irq`` follows ``frame_done`` alone.
 
 ``frame_done`` and ``sym_error`` are held in the core domain. A write to
 ``STATUS`` with byte 0 enabled and bit 0 or bit 5 set starts a level
-handshake with the core. The core clears ``frame_done`` if bit 0 was written
+handshake with the core. In release 1.0 only bit 0 starts the handshake.
+The core clears ``frame_done`` if bit 0 was written
 as 1 and ``sym_error`` if bit 5 was, and leaves a flag whose bit was 0 as it
 is. The write response comes only after the core has cleared the flags. A
 read accepted after that response returns a cleared flag as 0 unless its
@@ -263,9 +271,10 @@ after the later of its address and data is accepted.
 The core clears the flags once for each write, at the first core_clk edge
 at which it sees the request. A frame that ends at that edge keeps
 ``frame_done`` set, and a framing error at that edge keeps ``sym_error``
-set, so no event is lost to a clear. Counted from the ctl_clk edge at which
-the later of the write's address and data is accepted (edge 0, with no
-earlier write in progress):
+set, so no event is lost to a clear. The handshake of a W1C has ended
+before the next write can be accepted, so the table holds for every W1C.
+Counted from the ctl_clk edge at which the later of the write's address
+and data is accepted (edge 0):
 
 .. list-table::
    :header-rows: 1
@@ -309,10 +318,10 @@ Concurrent requests
   ``s_axi_rvalid`` has been accepted. While no transfer is in progress the
   three readies are high.
 * ``CTRL`` written while the core decodes: ``enable`` acts at the next frame
-  boundary, ``irq_enable`` at once. ``SCRATCH`` can be written at any time.
-* W1C of ``frame_done`` or ``sym_error`` while a clear is still in
-  progress: the write waits for the handshake like the first. Two clearing
-  writes in a row each clear only the flags that they select.
+  boundary, ``irq_enable`` at once. A write takes effect at the ctl_clk edge
+  at which ``s_axi_bvalid`` rises. ``irq`` follows an enable as it follows a
+  flag, and outside a frame ``sym_ready`` follows ``enable`` at the next
+  core_clk edge. ``SCRATCH`` can be written at any time.
 
 Resets
 ------
@@ -333,11 +342,11 @@ rising edges of its own clock, because a shorter pulse may be missed.
    * - event
      - outcome
    * - ``core_rst_n`` low alone
-     - the frame in progress is dropped; ``sym_ready``, ``dec_valid`` and ``dec_last`` are low from the third core_clk edge after the pin falls until the third core_clk edge after it rises, the first at which they leave their reset values; a symbol or decision beat transferred at the third edge after the pin falls belongs to the dropped frame; ``STATUS`` reads ``busy = 0``, ``frame_done = 0``, ``sym_error = 0``; ``FRAME_COUNT`` and ``ERROR_COUNT`` read zero. The reset never sets ``sym_error``. If the source goes on with the rest of the dropped frame after the release, those symbols are a new frame whose ``sym_last`` is misplaced, which counts as a framing error and sets ``sym_error``. The control domain and its registers are unaffected. A W1C of ``frame_done`` or ``sym_error`` accepted during the reset, or in progress and not yet taken by the core when the reset comes, waits for the core. The core takes it at the third core_clk edge after the pin rises, the first at which it leaves reset, or at edge 5 of the table above if that is later, and ``s_axi_bvalid`` rises at the first ctl_clk edge after that. The reset has already cleared both flags, so the write clears nothing that an event after the release sets. A read of ``STATUS`` accepted while the write waits returns the flags as the core holds them, which is 0 for both from the third core_clk edge after the pin falls until an event after the release sets one.
+     - the frame in progress is dropped; ``sym_ready``, ``dec_valid`` and ``dec_last`` are low from the third core_clk edge after the pin falls until the third core_clk edge after it rises, the first at which they leave their reset values; a symbol or decision beat transferred at the third edge after the pin falls belongs to the dropped frame; ``STATUS`` reads ``busy = 0``, ``frame_done = 0``, ``sym_error = 0``; ``FRAME_COUNT`` and ``ERROR_COUNT`` read zero. The reset never sets ``sym_error``. If the source goes on with the rest of the dropped frame after the release, those symbols are a new frame whose ``sym_last`` is misplaced, which counts as a framing error and sets ``sym_error``. The control domain and its registers are unaffected. A W1C of ``frame_done`` or ``sym_error`` accepted during the reset, or in progress and not yet taken by the core when the reset comes, waits for the core. The core takes it at the third core_clk edge after the pin rises, the first at which it leaves reset, or at edge 5 of the table above if that is later, and ``s_axi_bvalid`` rises at the first ctl_clk edge after that. The reset has already cleared both flags, and an event after the release is kept or cleared by the edges of the table above. A read of ``STATUS`` accepted while the write waits returns the flags as the core holds them, which is 0 for both from the third core_clk edge after the pin falls until an event after the release sets one.
    * - ``ctl_rst_n`` low alone
      - every AXI ready and valid and ``irq`` is low from the third ctl_clk edge after the pin falls until the third ctl_clk edge after it rises; ``CTRL`` and ``SCRATCH`` return to zero, so the core finishes the frame in progress (load, decode and output) and then accepts no new frame; ``frame_done``, ``sym_error``, ``FRAME_COUNT``, ``ERROR_COUNT`` and the ``busy`` bits are held by the core and survive, and a framing error during the reset sets ``sym_error`` as usual; ``irq`` stays low after release because ``irq_enable`` and ``error_irq_enable`` are clear. An AXI transaction in flight when the reset is asserted is dropped without a response. A W1C in flight is then dropped too, and the core has cleared its flags only if the request reached it before the reset (core_clk edge 5 of the table above).
-   * - first cycle after release
-     - a symbol, a decision beat or an AXI request offered in the first cycle after a release waits for its ready, which rises at the next edge, and is then handled as in any other cycle.
+   * - request at a release
+     - a symbol or an AXI request offered from the cycle in which the pin rises waits for its ready, which rises at the third edge after the pin rises, and is then handled as in any other cycle.
 
 In scan mode (``scan_mode = 1``) the reset pins bypass the synchronizers.
 A low pin then clears the registers of its domain at once and resets the
