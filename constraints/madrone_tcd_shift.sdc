@@ -1,4 +1,4 @@
-# Madrone-TCD scan shift mode
+# Madrone-TCD scan test mode: shift and capture at the tester's clock
 
 set core_period 40.0
 set ctl_period 40.0
@@ -6,8 +6,9 @@ set ctl_period 40.0
 # Hold scan_mode high: the reset pins bypass the synchronizers
 set_case_analysis 1 [get_ports scan_mode]
 
-# Hold scan_en high: every flop loads from its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free: this mode times the shift cycles (scan_en = 1) and the
+# capture cycles between them (scan_en = 0) at the tester's clock, and times
+# scan_en itself as data to every scan enable and clock-gate test enable
 
 # Read the shared part from beside this file, or from beside the original
 # when a flow reads a copy of this file (ORFS's 1_2_yosys.sdc)
