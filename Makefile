@@ -10,6 +10,7 @@ include grade/grade_140.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/madrone_tcd.toml
+SIGNOFF_FINAL_CONFIG := signoff/madrone_tcd_scan.toml
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
@@ -88,7 +89,7 @@ reset-paths: $(PLACED_NETLIST)
 reset-paths-routed:
 	for mode in $(RESET_MODES); do \
 	  RESET_CHECK_MODE=$$mode RESET_CHECK_SDC=constraints/madrone_tcd_$$mode.sdc \
-	    RESET_CHECK_NETLIST=$(ECO_RESULTS)/6_final.v RESET_CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    RESET_CHECK_NETLIST=$(FINAL_RESULTS)/6_final.v RESET_CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef \
 	    RESET_CHECK_REPORT=build/reset_paths/final_$$mode.rpt $(RESET_CHECK) || exit 1; \
 	done
 
@@ -122,7 +123,7 @@ CORNER_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$2.lib \
   $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$$3.lib)
 CLOCK_TREE_DIR ?= build/clock_tree
 CLOCK_REPORT_SDC_FILE ?= constraints/madrone_tcd_func.sdc
-CLOCK_REPORT = CLOCK_REPORT_NETLIST=$(ECO_RESULTS)/6_final.v CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC_FILE) \
+CLOCK_REPORT = CLOCK_REPORT_NETLIST=$(FINAL_RESULTS)/6_final.v CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC_FILE) \
   $(STA) -no_splash -threads 4 -exit scripts/clock_tree_report.tcl
 clock-tree-report:
 	@status=0; for entry in $(VIEWS_CHECK_CORNERS); do \
@@ -140,7 +141,7 @@ HOLD_REPORT_SDC_FILE ?= constraints/madrone_tcd_func.sdc
 hold-report:
 	@status=0; for entry in $(VIEWS_CHECK_CORNERS); do \
 	  set -- $$(echo $$entry | tr : ' '); \
-	  HOLD_REPORT_CORNER=$$1 HOLD_REPORT_LIBS="$(CORNER_LIBS)" HOLD_REPORT_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  HOLD_REPORT_CORNER=$$1 HOLD_REPORT_LIBS="$(CORNER_LIBS)" HOLD_REPORT_NETLIST=$(FINAL_RESULTS)/6_final.v \
 	    HOLD_REPORT_SPEF=$(VIEWS_DIR)/madrone_tcd_$$1.spef HOLD_REPORT_SDC=$(HOLD_REPORT_SDC_FILE) \
 	    HOLD_REPORT_DIR=$(HOLD_REPORT_DIR) $(STA) -no_splash -threads 4 -exit scripts/hold_buffer_report.tcl \
 	    || status=1; \
@@ -152,12 +153,13 @@ cell-counts:
 	  CELL_COUNT_NETLIST=$(abspath $(FLOW_NETLIST)) CELL_COUNT_RESULTS=$(FLOW_RESULTS) \
 	  CELL_COUNT_ECO_RESULTS=$(ECO_RESULTS) CELL_COUNT_REPORT=$(FLOW_REPORTS)/cell_count.rpt
 
-# Every stage to GDS, the ECO on the routed database and the hand-off views
-ECO_DEF := $(ECO_RESULTS)/6_final.def
+# Every stage to GDS, the ECOs on the routed database and the hand-off views
+ECO_DEF := $(FINAL_RESULTS)/6_final.def
 signoff-layout: synth
 	$(MAKE) --no-print-directory flow-all
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_RESULTS)
+	$(MAKE) --no-print-directory scan-eco
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(FINAL_RESULTS)
 	$(MAKE) --no-print-directory flow-check flow-slices FLOW_CHECK_DEF=$(ECO_DEF) FLOW_SLICE_DEF=$(ECO_DEF)
 	cp $(FLOW_REPORTS)/slice_report.rpt $(VIEWS_DIR)/madrone_tcd_slices.rpt
 
@@ -180,15 +182,36 @@ views-check-layout: $(VIEWS_DIR)/madrone_tcd.lef $(VIEWS_DIR)/madrone_tcd.v $(VI
 # The whole sign-off run on the final layout; RECORD=--record renews runs/signoff.csv, and
 # RELEASE=--release applies the release bars, under which nothing may stand open
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(RECORD) $(RELEASE) --out build/signoff/full
+	$(SIGNOFF) run $(SIGNOFF_FINAL_CONFIG) $(RECORD) $(RELEASE) --out build/signoff/full
+
+# scan_en paths in each release's sign-off run at the slow and fast corner: timed and met in shift,
+# where it is data, and absent in func, where it is held low
+SCAN_PATHS_RUNS = build/signoff/full:constraints/madrone_tcd_func.sdc build/signoff/eco:constraints/madrone_tcd_func.sdc \
+  $(GRADE_SIGNOFF_OUT):$(GRADE_SDC)
+SCAN_PATHS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+.PHONY: scan-enable-paths
+scan-enable-paths:
+	@status=0; for entry in $(SCAN_PATHS_RUNS); do \
+	  run=$${entry%%:*}; func_sdc=$${entry#*:}; \
+	  for corner in $(SCAN_PATHS_CORNERS); do \
+	    for check in shift:constraints/madrone_tcd_shift.sdc:met func:$$func_sdc:none; do \
+	      set -- $$(echo $$check | tr : ' '); \
+	      echo "scan_en paths: $$run $$1 $$corner"; \
+	      out=$$(SCAN_PATHS_SIGNOFF=$$run SCAN_PATHS_MODE=$$1 SCAN_PATHS_CORNER=$$corner SCAN_PATHS_SDC=$$2 \
+	        SCAN_PATHS_EXPECT=$$3 $(OPENROAD) -no_splash -no_init -threads 4 -exit scripts/scan_enable_paths.tcl 2>&1) \
+	        || status=1; \
+	      echo "$$out" | grep "^scan_en paths" || { echo "$$out" | tail -5; status=1; }; \
+	    done; \
+	  done; \
+	done; exit $$status
 
 # Rebuild everything from a clean checkout and sign it off, with the project's own checks
 SIGNOFF_STEPS := model-test unit-tests bench-faults proofs proofs-bad signoff-layout signoff-run views-check clock-tree-report hold-report cell-counts \
   scan-shift-routed reset-paths-routed xcheck equiv \
-  eco-layout eco-signoff-run eco-views-check eco-clock-tree-report eco-hold-report eco-scan-shift eco-reset-paths \
+  eco-layout eco-signoff-run eco-frozen eco-views-check eco-clock-tree-report eco-hold-report eco-scan-shift eco-reset-paths \
   eco-xcheck eco-equiv \
-  grade-layout grade-spares grade-ties grade-signoff-run grade-views-check grade-clock-tree-report grade-hold-report grade-memory-leads \
-  grade-scan-shift grade-reset-paths grade-xcheck grade-equiv liberty-tables port-paths
+  grade-layout grade-spares grade-ties grade-signoff-run grade-frozen grade-views-check grade-clock-tree-report grade-hold-report grade-memory-leads \
+  grade-scan-shift grade-reset-paths grade-xcheck grade-equiv liberty-tables port-paths scan-enable-paths
 signoff:
 	LOG_DIR=build/signoff/logs scripts/run_steps.sh $(SIGNOFF_STEPS)
 
@@ -203,4 +226,4 @@ clean:
 	rm -rf build/*
 
 # The scan shift simulation of the final netlist
-SCAN_ROUTED_NETLIST := $(ECO_RESULTS)/6_final.v
+SCAN_ROUTED_NETLIST := $(FINAL_RESULTS)/6_final.v

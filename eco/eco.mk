@@ -9,15 +9,18 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/madrone_tcd.v
 ECO_PLAN := $(ECO_DIR)/plan.tcl
 ECO_SIGNOFF_CONFIG := signoff/madrone_tcd_eco.toml
+ECO_FINAL_SIGNOFF_CONFIG := signoff/madrone_tcd_eco_scan.toml
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 RELEASE_VARIANT := release_1_1
 RELEASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/madrone_tcd/$(RELEASE_VARIANT)
 RELEASE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/$(RELEASE_VARIANT)
+RELEASE_SCAN_VARIANT := release_1_1_scan
+RELEASE_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/madrone_tcd/$(RELEASE_SCAN_VARIANT)
 RELEASE_VIEWS := $(FLOW_ROOT)/build/views_1_1
 FROZEN_SOURCES := design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
 
 .PHONY: eco-sources eco-synth eco-plan eco-layout eco-function eco-signoff-run eco-views-check \
-  eco-clock-tree-report eco-hold-report eco-xcheck eco-equiv eco-scan-shift eco-reset-paths eco-picture
+  eco-clock-tree-report eco-hold-report eco-xcheck eco-equiv eco-scan-shift eco-reset-paths eco-picture eco-frozen
 
 # Patched copy of the frozen sources, with its own design.json
 $(ECO_DESIGN): $(ECO_PATCHES) $(FROZEN_SOURCES)
@@ -70,11 +73,12 @@ $(RELEASE_RESULTS)/6_final.def $(RELEASE_RESULTS)/6_final.v: $(RELEASE_RESULTS)/
 $(RELEASE_RESULTS)/6_final.gds: $(RELEASE_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) do-gds
 
-# The release 1.1 layout with its views, floorplan and slice checks
+# The release 1.1 layout with the scan_en port buffer, its views, floorplan and slice checks
 eco-layout: $(RELEASE_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory views VIEWS_FROM=$(RELEASE_RESULTS) VIEWS_DIR=$(RELEASE_VIEWS)
-	$(MAKE) --no-print-directory flow-check flow-slices FLOW_CHECK_DEF=$(RELEASE_RESULTS)/6_final.def \
-	  FLOW_SLICE_DEF=$(RELEASE_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory scan-eco SCAN_ECO_FROM=$(RELEASE_RESULTS) SCAN_ECO_VARIANT=$(RELEASE_SCAN_VARIANT)
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(RELEASE_FINAL) VIEWS_DIR=$(RELEASE_VIEWS)
+	$(MAKE) --no-print-directory flow-check flow-slices FLOW_CHECK_DEF=$(RELEASE_FINAL)/6_final.def \
+	  FLOW_SLICE_DEF=$(RELEASE_FINAL)/6_final.def
 	cp $(FLOW_REPORTS)/slice_report.rpt $(RELEASE_VIEWS)/madrone_tcd_slices.rpt
 
 # Sign-off of the release 1.1 configuration: the patched sources alone, or everything
@@ -82,19 +86,23 @@ eco-function: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_eco_function
 
 eco-signoff-run: $(ECO_DESIGN)
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(RECORD) $(RELEASE) --out $(ECO_SIGNOFF_OUT)
+	$(SIGNOFF) run $(ECO_FINAL_SIGNOFF_CONFIG) $(RECORD) $(RELEASE) --out $(ECO_SIGNOFF_OUT)
+
+# The functional ECO's own frozen table and goals, on the release 1.1 block before the scan_en ECO
+eco-frozen: $(ECO_DESIGN)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only frozen,goals --out build/signoff/eco_frozen
 
 # Own checks on the release 1.1 sources and layout
 eco-views-check:
-	$(MAKE) --no-print-directory views-check VIEWS_FROM=$(RELEASE_RESULTS) VIEWS_DIR=$(RELEASE_VIEWS) \
-	  ECO_DEF=$(RELEASE_RESULTS)/6_final.def VIEWS_CHECK_SIGNOFF=$(ECO_SIGNOFF_OUT) VIEWS_CHECK_WORK=build/views_check_1_1
+	$(MAKE) --no-print-directory views-check VIEWS_FROM=$(RELEASE_FINAL) VIEWS_DIR=$(RELEASE_VIEWS) \
+	  ECO_DEF=$(RELEASE_FINAL)/6_final.def VIEWS_CHECK_SIGNOFF=$(ECO_SIGNOFF_OUT) VIEWS_CHECK_WORK=build/views_check_1_1
 
 eco-clock-tree-report:
-	$(MAKE) --no-print-directory clock-tree-report ECO_RESULTS=$(RELEASE_RESULTS) VIEWS_DIR=$(RELEASE_VIEWS) \
+	$(MAKE) --no-print-directory clock-tree-report FINAL_RESULTS=$(RELEASE_FINAL) VIEWS_DIR=$(RELEASE_VIEWS) \
 	  CLOCK_TREE_DIR=build/clock_tree_1_1
 
 eco-hold-report:
-	$(MAKE) --no-print-directory hold-report ECO_RESULTS=$(RELEASE_RESULTS) VIEWS_DIR=$(RELEASE_VIEWS) \
+	$(MAKE) --no-print-directory hold-report FINAL_RESULTS=$(RELEASE_FINAL) VIEWS_DIR=$(RELEASE_VIEWS) \
 	  HOLD_REPORT_DIR=build/hold_report_1_1
 
 eco-xcheck: $(ECO_DESIGN)
@@ -105,13 +113,13 @@ eco-equiv: $(ECO_SYNTH_NETLIST)
 	  EQUIV_DIR=$(ECO_DIR)/equiv
 
 eco-scan-shift:
-	@$(SCAN_RUN) --netlist $(RELEASE_RESULTS)/6_final.v --report $(RELEASE_REPORTS)/eco_scan_chains.rpt \
+	@$(SCAN_RUN) --netlist $(RELEASE_FINAL)/6_final.v --report $(RELEASE_REPORTS)/eco_scan_chains.rpt \
 	  --work $(SCAN_DIR)/release_1_1
 
 eco-reset-paths:
 	for mode in $(RESET_MODES); do \
 	  RESET_CHECK_MODE=$$mode RESET_CHECK_SDC=constraints/madrone_tcd_$$mode.sdc \
-	    RESET_CHECK_NETLIST=$(RELEASE_RESULTS)/6_final.v RESET_CHECK_SPEF=$(RELEASE_RESULTS)/6_final.spef \
+	    RESET_CHECK_NETLIST=$(RELEASE_FINAL)/6_final.v RESET_CHECK_SPEF=$(RELEASE_FINAL)/6_final.spef \
 	    RESET_CHECK_REPORT=build/reset_paths/release_1_1_$$mode.rpt $(RESET_CHECK) || exit 1; \
 	done
 

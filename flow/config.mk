@@ -134,6 +134,11 @@ export OR_SEED = 1
 # Routed-database repair
 export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 
+# scan_en port buffer, with a further buffer before any scan enable still short of the hold margin
+export SCAN_ECO_BUFFER = sg13g2_buf_2
+export SCAN_ECO_HOLD_CELL = sg13g2_buf_1
+export SCAN_ECO_HOLD_MARGIN = 0.05
+
 # Hand-off views
 # The kit's extraction rules are nominal. Its other rule sets spread capacitance by 12 % either way,
 # which the slow and fast parasitics take on.

@@ -38,7 +38,7 @@ define inputs_record
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): changed"; fi
 endef
 
-.PHONY: flow-tool flow-floorplan flow-gp flow-place flow-netlist flow-check flow-slices flow-image flow-ci \
+.PHONY: scan-eco scan-eco-picture flow-tool flow-floorplan flow-gp flow-place flow-netlist flow-check flow-slices flow-image flow-ci \
   flow-clean flow-picture flow-cts flow-grt flow-route flow-final flow-gds flow-final-checks flow-all views eco FORCE
 FORCE:
 
@@ -275,6 +275,49 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 eco: $(ECO_RESULTS)/6_final.gds
+
+# Buffer the scan_en port of a final block (SCAN_ECO_FROM, the repaired one by default), in a variant
+# of its own that is reported and streamed as the base is. The test mode, in which scan_en is data,
+# times the change.
+SCAN_ECO_FROM ?= $(ECO_RESULTS)
+SCAN_ECO_VARIANT ?= $(ECO_VARIANT)_scan
+SCAN_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/madrone_tcd/$(SCAN_ECO_VARIANT)
+SCAN_ECO_SDC = $(FLOW_ROOT)/constraints/madrone_tcd_shift.sdc
+SCAN_ECO_SETTINGS = SCAN_ECO_BUFFER SCAN_ECO_HOLD_CELL SCAN_ECO_HOLD_MARGIN VIEW_CAPACITANCE_SCALE FILL_CELLS OR_SEED
+SCAN_ECO_FILES = $(SCAN_ECO_FROM)/6_final.odb $(SCAN_ECO_FROM)/6_final.sdc $(SCAN_ECO_SDC) \
+  $(FLOW_ROOT)/constraints/madrone_tcd.sdc $(FLOW_SCRIPTS)/eco_scan_enable.tcl $(FLOW_SCRIPTS)/parasitics.tcl
+$(SCAN_ECO_RESULTS)/eco.inputs: $(SCAN_ECO_FILES) FORCE
+	$(call inputs_record,$(SCAN_ECO_FILES),$(SCAN_ECO_SETTINGS))
+
+$(SCAN_ECO_RESULTS)/6_final.odb: $(SCAN_ECO_RESULTS)/eco.inputs $(FLOW_SCRIPTS)/write_def.tcl $(FLOW_SCRIPTS)/final_netlist.tcl
+	$(ORFS) run FLOW_VARIANT=$(SCAN_ECO_VARIANT) RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_scan_enable.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_scan_enable SCAN_ECO_INPUT_ODB=$(SCAN_ECO_FROM)/6_final.odb \
+	  SCAN_ECO_INPUT_SDC=$(SCAN_ECO_FROM)/6_final.sdc SCAN_ECO_SDC=$(SCAN_ECO_SDC)
+	cp $(SCAN_ECO_RESULTS)/6_1_fill.sdc $(SCAN_ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(SCAN_ECO_VARIANT) do-6_report
+	$(ORFS) run FLOW_VARIANT=$(SCAN_ECO_VARIANT) RUN_SCRIPT=$(FLOW_SCRIPTS)/final_netlist.tcl \
+	  RUN_LOG_NAME_STEM=6_final_netlist CHECK_ODB=$(SCAN_ECO_RESULTS)/6_final.odb CHECK_VERILOG=$(SCAN_ECO_RESULTS)/6_final.v
+	$(ORFS) run FLOW_VARIANT=$(SCAN_ECO_VARIANT) RUN_SCRIPT=$(FLOW_SCRIPTS)/write_def.tcl RUN_LOG_NAME_STEM=6_final_def \
+	  CHECK_ODB=$(SCAN_ECO_RESULTS)/6_final.odb CHECK_DEF=$(SCAN_ECO_RESULTS)/6_final.def
+
+$(SCAN_ECO_RESULTS)/6_final.def $(SCAN_ECO_RESULTS)/6_final.v: $(SCAN_ECO_RESULTS)/6_final.odb
+	@test -e $@
+
+$(SCAN_ECO_RESULTS)/6_final.gds: $(SCAN_ECO_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=$(SCAN_ECO_VARIANT) do-gds
+
+scan-eco: $(SCAN_ECO_RESULTS)/6_final.gds
+
+# The final block, which the views and checks read
+FINAL_RESULTS ?= $(SCAN_ECO_RESULTS)
+
+# Layout picture with the scan_en ECO's cells marked
+SCAN_ECO_IMAGE ?= $(FLOW_ROOT)/doc/images/release_2_3_scan_enable.png
+scan-eco-picture: $(SCAN_ECO_RESULTS)/6_final.def
+	$(PYTHON) $(FLOW_ROOT)/scripts/eco_picture.py --def $< --image $(SCAN_ECO_IMAGE) \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+	  --marked '^eco_scan_en'
 
 # Hand-off views of the final block, from the base run or, with VIEWS_FROM=$(ECO_RESULTS), the repaired one
 VIEWS_DIR ?= $(FLOW_ROOT)/build/views

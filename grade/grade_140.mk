@@ -14,16 +14,18 @@ GRADE_SYNTH_EFFORT ?=
 GRADE_VARIANT := grade_140
 GRADE_ECO_VARIANT := grade_140_eco
 GRADE_PLACED = $(FLOW_WORK)/results/ihp-sg13g2/madrone_tcd/$(GRADE_VARIANT)
-GRADE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/madrone_tcd/$(GRADE_ECO_VARIANT)
-GRADE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/$(GRADE_ECO_VARIANT)
+GRADE_SCAN_VARIANT := $(GRADE_ECO_VARIANT)_scan
+GRADE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/madrone_tcd/$(GRADE_SCAN_VARIANT)
+GRADE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/madrone_tcd/$(GRADE_SCAN_VARIANT)
 GRADE_VIEWS := $(FLOW_ROOT)/build/views_140
 GRADE_SIGNOFF_CONFIG := signoff/madrone_tcd_140.toml
+GRADE_FINAL_SIGNOFF_CONFIG := signoff/madrone_tcd_140_scan.toml
 GRADE_SIGNOFF_OUT ?= build/signoff/grade_140
 GRADE_PIN_SOURCE := build/flow/results/ihp-sg13g2/madrone_tcd/eco/6_final.def
 
 .PHONY: grade-sources grade-synth grade-place grade-grt grade-layout grade-function grade-signoff-run \
   grade-equiv grade-xcheck grade-views-check grade-clock-tree-report grade-scan-shift grade-reset-paths \
-  grade-spares grade-classes grade-picture grade-ties liberty-tables port-paths
+  grade-spares grade-classes grade-picture grade-ties liberty-tables port-paths grade-frozen
 
 # Release 1.1 sources with the grade's own RTL changes, if any, and the grade's clocks
 $(GRADE_DESIGN): $(ECO_PATCHES) $(GRADE_PATCHES) $(FROZEN_SOURCES) scripts/eco_design.py
@@ -67,6 +69,7 @@ grade-layout: $(GRADE_SYNTH_NETLIST) $(GRADE_PIN_SOURCE)
 	  $(GRADE_FLOW) flow-classes FLOW_CLASS_STAGE=$$stage FLOW_CLASS_PERIOD=$(GRADE_CORE_PERIOD) || exit 1; \
 	done
 	$(GRADE_FLOW) eco
+	$(GRADE_FLOW) scan-eco SCAN_ECO_VARIANT=$(GRADE_SCAN_VARIANT)
 	$(GRADE_FLOW) cell-counts
 	$(GRADE_FLOW) views VIEWS_FROM=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS)
 	$(MAKE) --no-print-directory grade-check
@@ -93,7 +96,11 @@ grade-function: $(GRADE_DESIGN)
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_grade_function
 
 grade-signoff-run: $(GRADE_DESIGN)
-	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) $(RECORD) $(RELEASE) --out $(GRADE_SIGNOFF_OUT)
+	$(SIGNOFF) run $(GRADE_FINAL_SIGNOFF_CONFIG) $(RECORD) $(RELEASE) --out $(GRADE_SIGNOFF_OUT)
+
+# The grade's frozen abstract against release 1.0, on the block before the scan_en ECO
+grade-frozen: $(GRADE_DESIGN)
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only frozen --out build/signoff/grade_frozen
 
 # Own checks on the grade's sources and layout
 grade-equiv: $(GRADE_SYNTH_NETLIST)
@@ -111,13 +118,13 @@ grade-views-check:
 # the decision outputs' hold at the fast corner within release 1.0's range (0.210 to 0.260 ns,
 # build/clock_tree/fast.rpt), and the hold buffers
 grade-clock-tree-report:
-	$(MAKE) --no-print-directory clock-tree-report ECO_RESULTS=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS) \
+	$(MAKE) --no-print-directory clock-tree-report FINAL_RESULTS=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS) \
 	  CLOCK_TREE_DIR=build/clock_tree_140 CLOCK_REPORT_SDC_FILE=$(GRADE_SDC) \
 	  CLOCK_SPREAD_MAX=0.35 CLOCK_OFFSET_MAX=0.1 OUTPUT_HOLD_SLACK_MIN=0 OUTPUT_HOLD_SLACK_MAX=0.260
 
 .PHONY: grade-hold-report
 grade-hold-report:
-	$(MAKE) --no-print-directory hold-report ECO_RESULTS=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS) \
+	$(MAKE) --no-print-directory hold-report FINAL_RESULTS=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS) \
 	  HOLD_REPORT_DIR=build/hold_report_140 HOLD_REPORT_SDC_FILE=$(GRADE_SDC) HOLD_BUFFERS_MAX=250 \
 	  HOLD_SCAN_BUFFERS_MAX=20
 
@@ -166,8 +173,8 @@ liberty-tables:
 # summary.txt collects. The grade's figures must agree with its sign-off run (grade-signoff-run)
 # within 10 ps at every corner.
 PORT_PATHS_DIR := build/port_paths
-PORT_PATHS_RELEASES := 1.0:$(ECO_RESULTS):$(VIEWS_DIR):constraints/madrone_tcd_func.sdc \
-  1.1:$(RELEASE_RESULTS):$(RELEASE_VIEWS):constraints/madrone_tcd_func.sdc \
+PORT_PATHS_RELEASES := 1.0:$(FINAL_RESULTS):$(VIEWS_DIR):constraints/madrone_tcd_func.sdc \
+  1.1:$(RELEASE_FINAL):$(RELEASE_VIEWS):constraints/madrone_tcd_func.sdc \
   2.2:$(GRADE_RESULTS):$(GRADE_VIEWS):$(GRADE_SDC)
 port-paths:
 	mkdir -p $(PORT_PATHS_DIR)
