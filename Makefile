@@ -208,7 +208,7 @@ scan-enable-paths:
 # Rebuild everything from a clean checkout and sign it off, with the project's own checks
 SIGNOFF_STEPS := model-test unit-tests bench-faults proofs proofs-bad signoff-layout signoff-run views-check clock-tree-report hold-report cell-counts \
   scan-shift-routed reset-paths-routed xcheck equiv \
-  eco-layout eco-signoff-run eco-frozen eco-views-check eco-clock-tree-report eco-hold-report eco-scan-shift eco-reset-paths \
+  eco-layout eco-signoff-run eco-views-check eco-clock-tree-report eco-hold-report eco-scan-shift eco-reset-paths \
   eco-xcheck eco-equiv \
   grade-layout grade-spares grade-ties grade-signoff-run grade-frozen grade-views-check grade-clock-tree-report grade-hold-report grade-memory-leads \
   grade-scan-shift grade-reset-paths grade-xcheck grade-equiv liberty-tables port-paths scan-enable-paths

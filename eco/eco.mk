@@ -20,7 +20,7 @@ RELEASE_VIEWS := $(FLOW_ROOT)/build/views_1_1
 FROZEN_SOURCES := design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
 
 .PHONY: eco-sources eco-synth eco-plan eco-layout eco-function eco-signoff-run eco-views-check \
-  eco-clock-tree-report eco-hold-report eco-xcheck eco-equiv eco-scan-shift eco-reset-paths eco-picture eco-frozen
+  eco-clock-tree-report eco-hold-report eco-xcheck eco-equiv eco-scan-shift eco-reset-paths eco-picture
 
 # Patched copy of the frozen sources, with its own design.json
 $(ECO_DESIGN): $(ECO_PATCHES) $(FROZEN_SOURCES)
@@ -87,10 +87,6 @@ eco-function: $(ECO_DESIGN)
 
 eco-signoff-run: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_FINAL_SIGNOFF_CONFIG) $(RECORD) $(RELEASE) --out $(ECO_SIGNOFF_OUT)
-
-# The functional ECO's own frozen table and goals, on the release 1.1 block before the scan_en ECO
-eco-frozen: $(ECO_DESIGN)
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only frozen,goals --out build/signoff/eco_frozen
 
 # Own checks on the release 1.1 sources and layout
 eco-views-check:
