@@ -26,7 +26,9 @@ timer beside sign-off's own timing report of the same layout (run 022).
 DR-59 to DR-62 come from a trace of the testbench's build time at each
 commit since release 2.1, whose cases were worked with Verilator's own
 statistics and with cut-down benches, and from the proof gaps listed with
-release 2.1.1 (run 024).
+release 2.1.1 (run 024). DR-63 comes from a reading of the constraints'
+case analysis against the port budgets of the limits, whose case was
+worked with the timer on the three released layouts (run 025).
 
 .. list-table::
    :header-rows: 1
@@ -71,9 +73,9 @@ release 2.1.1 (run 024).
    * - DR-6
      - With budgets only in ``shift`` and ``scan_out`` false-pathed in ``func``, the scan outputs and the first scan inputs were unconstrained endpoints. A full false path would also have removed their hold check.
      - high
-     - The scan pins are budgeted at 30% of their chain's clock period in both modes.
-     - the flow's unconstrained-endpoint check in CI, and sign-off ``sdc`` and ``constrained``
-     - passed: the flow's stage checks in CI, and sign-off ``sdc`` and ``constrained`` (runs/005)
+     - The scan pins are budgeted at 30% of their chain's clock period in both modes. ``scan_mode``, static in every mode, is held by case analysis in both, and ``scan_en`` is held low in ``func`` and left free in ``shift``, where its paths to every scan enable and clock-gate test enable are timed (DR-63).
+     - the flow's unconstrained-endpoint check in CI, sign-off ``sdc`` and ``constrained``, and sign-off ``slack`` in ``shift``
+     - passed: the flow's stage checks in CI, and sign-off ``sdc`` and ``constrained`` (runs/005); ``scan_en`` paths met at both corners on all three releases (run 025)
    * - DR-7
      - Stitching by placement put a synchronizer's second stage before its first about half the time, and could end a chain on a first stage beside the scan outputs. The first stage then drove more than its second stage, which the crossings check fails after layout.
      - medium
@@ -149,7 +151,7 @@ release 2.1.1 (run 024).
    * - DR-19
      - Release 1.1 plan: repair corners and modes were not stated, and repair could resize a 1.0 cell that gains a load (the drivers of ``frame_done`` and ``load_error``), which the frozen placement check fails.
      - low
-     - The ECO repairs at the slow and fast corners with the flow's constraints, which leave ``scan_en`` free so that shift paths are timed too, and every 1.0 cell is held unchanged.
+     - The ECO repairs at the slow and fast corners with the flow's ``func`` constraints, and every 1.0 cell is held unchanged.
      - sign-off ``slack`` in both modes and ``frozen`` on the release 1.1 layout
      - passed: 0 release 1.0 cells moved or resized, and sign-off ``slack`` passed in both modes at every corner (runs/015)
    * - DR-20
@@ -410,3 +412,9 @@ release 2.1.1 (run 024).
      - None of the three changes an output. The crossbar ORs both engines' requests and takes the write offset from engine 0 whenever it writes, so engine 1's offsets reach only the write address pins of an idle RAM; proofs of all three are in ``tb/proofs``.
      - ``apriori_early.sby apriori_early``, ``offset_pair.sby top_step`` and ``top_odd``, ``apriori_cone.ys``, ``offset_cone.ys``; bad inputs: the requests claimed equal on a mutant that ends after offset 7, the offsets claimed equal for the window top stepped by 24, the cone check from ``ahead_slot``
      - passed: the three proofs in 2 to 4 s each by k-induction, both cone checks pass, and the bad inputs fail at step 23, at step 45 and on the cone; the third survivor is equal at the register, whose bit 0 is always 1 (run 024)
+   * - DR-63
+     - Both modes held ``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``), so the timer propagated a constant from the pin and no path started at it: its 30% budget was void, and ``check_setup`` reported nothing. Every scan pattern switches it between the last shift edge and the capture edge. Timed as data in ``shift`` on the release 1.0 layout, the pin met its tree and ``u_engine0.u_backward.staging[41]`` with no buffer between (sign-off ``electrical``, ``port_buffers``), and that flip-flop's scan enable missed hold at the fast corner by 0.047 ns (0.012 ns at typical). Release 1.1 is the same, and release 2.2's pin drives two scan enables directly.
+     - high
+     - ``shift`` leaves ``scan_en`` free. An ECO on each release's routed database puts a buffer on the pin and a further buffer before any scan enable still short of hold (``flow/scripts/eco_scan_enable.tcl``), with a sign-off configuration of its own for each.
+     - sign-off ``slack`` and ``electrical`` in ``shift`` at every corner, ``frozen`` and goals of the three new configurations; ``scripts/scan_enable_paths.tcl`` on the sign-off runs, which finds no path from ``scan_en`` under the old constraints and fails on the release 1.0 layout before the ECO
+     - open until run 025 is recorded

@@ -538,7 +538,10 @@ Every chain ends on a flip-flop without a reset, so a reset pin never
 changes a scan output between shift clocks (``make reset-paths-routed``,
 shift mode, runs/013). In functional use you must tie ``scan_mode`` and ``scan_en`` low.
 ``scan_en`` is also the test enable of the block's clock gates, and the
-block buffers it inside. A full load of the longest chain takes 1,057
+block buffers it inside. It is timed as data in the shift mode, which covers
+the capture cycles too, so your test controller can switch it at any shift
+or capture clock within the budget of the other scan inputs (12 ns at
+25 MHz). A full load of the longest chain takes 1,057
 shift cycles, 42.3 us at 25 MHz.
 
 Port budgets

@@ -55,7 +55,7 @@ checked at the slow and the fast corner.
    * - corners
      - slow 1.08 V 125 C (setup and hold), typical 1.2 V 25 C (power and IR drop), fast 1.32 V -40 C (hold)
    * - modes
-     - ``func``, and ``shift`` (scan shift at 25 MHz). Full scan, with clock gates on both engines.
+     - ``func``, and ``shift`` (scan shift and capture at 25 MHz). Full scan, with clock gates on both engines.
    * - port budgets
      - see the table below
    * - outline
@@ -123,8 +123,11 @@ the capacitance outside the pin.
 ``sym_ready`` gets the same 3.8 ns as the symbol inputs because the
 demodulator abuts the block. The scan pins keep their budget in ``func``
 as well (2.6 ns against ``core_clk``, 5.2 ns against ``ctl_clk``, 12 ns in
-``shift``), so that every port has a setup and a hold check in every mode
-(DR-6).
+``shift``), so that every port that can change in a mode has a setup and a
+hold check in that mode (DR-6). ``scan_mode`` is static and held by case
+analysis in every mode, and ``scan_en`` is held low in ``func``. In
+``shift``, ``scan_en`` is free and timed as data to every scan enable and
+clock-gate test enable.
 
 Units
 -----
@@ -300,7 +303,7 @@ Clocks, resets and modes
      - 40.0 ns
      - 40.0 ns
      - 1
-     - 1
+     - free (1 to shift, 0 to capture)
      - pins drive the flip-flops directly
 
 Both clocks are defined on their ports with the same waveform origin, so
@@ -385,6 +388,12 @@ second) and never ends a chain on a first stage (DR-7). Chains 0 to 6 are
 balanced to within one flip-flop. The routed netlist of commit 0d06956
 gives seven core chains of 1,056 to 1,057 flip-flops and one ctl chain of
 132 (``make scan-shift-routed``, runs/011).
+
+``scan_en`` reaches 7,596 scan and test enables (7,600 in release 1.1 and
+the 140 MHz grade) through a tree of buffers. Its pin has a buffer of its
+own (``eco_scan_en*``), which an ECO on each release's routed database
+adds, together with a further buffer before any scan enable that the pin
+reached directly and that is short of hold (DR-6, runs/025).
 
 Cycle budget
 ------------
@@ -903,9 +912,9 @@ check, ``signoff run --early`` on the placed design and the floorplan
 checker, and the reset-path check, and then the lock, design and bench
 groups and the four-state simulation of the patched release 1.1 sources.
 ``make signoff`` rebuilds the block from a clean checkout to GDS and runs
-``signoff run signoff/madrone_tcd.toml`` with the scan shift simulation,
+``signoff run signoff/madrone_tcd_scan.toml`` with the scan shift simulation,
 the reset-path check, the four-state simulation and the slice report, and
-then the release 1.1 ECO with ``signoff run signoff/madrone_tcd_eco.toml``
+then the release 1.1 ECO with ``signoff run signoff/madrone_tcd_eco_scan.toml``
 and the same checks on its layout. The block has
 no hierarchy of hardened parts, so no separate flat-timing check is needed.
 The block is signed off when that run gives ``SIGNOFF PASS`` and these
@@ -956,6 +965,8 @@ scripts find cells, macros and pins by query on their names.
      - filler cells and metal fill
    * - ECO
      - a script on the routed database, with any RTL or test change as a patch in ``eco/``
+   * - ``scan_en`` ECO
+     - the pin's buffer, and a buffer before each scan enable that is still short of hold in ``shift``, on each release's final database (``flow/scripts/eco_scan_enable.tcl``)
 
 Release 1.1
 -----------
@@ -1611,3 +1622,67 @@ Targets
    * - every release 2.1 target
      - as in Release 2.1
      - as in Release 2.1
+
+Release 2.3: ``scan_en`` as data
+--------------------------------
+
+Every scan pattern switches ``scan_en`` between the last shift edge and
+the capture edge, and back. Its tree runs from the south edge to the
+``ctl_clk`` registers by the north edge, so a late branch or one that races
+the capture edge shows as pattern mismatches on the tester. ``shift``
+therefore leaves ``scan_en`` free, and times it against its 12 ns budget to
+every scan enable and clock-gate test enable at setup and hold, together
+with the shift and capture paths (DR-6). ``func`` still holds it low.
+
+Timed so, each released layout had the ``scan_en`` pin wired straight to
+the root of its tree and to one scan enable (releases 1.0 and 1.1) or two
+(release 2.2), with no buffer at the pin, and the one in releases 1.0 and
+1.1 missed hold at the fast corner. An ECO on each release's final routed
+database (``flow/scripts/eco_scan_enable.tcl``, ``make scan-eco``) mends
+both:
+
+* An ``sg13g2_buf_2`` goes on the pin, 5 um inside the core, ahead of every
+  load.
+* With the test mode timed at both corners from the routed extraction, an
+  ``sg13g2_buf_1`` goes before each scan enable whose hold slack is still
+  under 0.05 ns, so that the tree stays buffers only.
+* Every other cell keeps its place and size, and only the nets whose pins
+  changed are routed again.
+
+Each result has its own sign-off configuration with its release's locked
+limits, a ``[frozen]`` table and goals for the size of the change. The
+release 1.1 configuration keeps the functional ECO's table against the
+release 1.0 block and its goals, whose allowance for repair cells covers
+the pin's buffers. The grade's earlier configuration still judges its
+abstract against release 1.0: ``make signoff`` runs
+``signoff/madrone_tcd_140.toml`` with ``--only frozen`` on the grade's block
+before this ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - start (flow variant)
+     - result (flow variant)
+     - configuration
+     - goals: cells added, nets routed again
+   * - 1.0
+     - ``eco``
+     - ``eco_scan``
+     - ``signoff/madrone_tcd_scan.toml``
+     - at most 2 and 3
+   * - 1.1
+     - ``release_1_1``
+     - ``release_1_1_scan``
+     - ``signoff/madrone_tcd_eco_scan.toml``
+     - against release 1.0, both ECOs together: at most 121 and 300 (release 1.1's goals)
+   * - 2.2 (140 MHz)
+     - ``grade_140_eco``
+     - ``grade_140_eco_scan``
+     - ``signoff/madrone_tcd_140_scan.toml``
+     - at most 3 and 4
+
+Apart from the 28 cells that the functional ECO of release 1.1 removes,
+nothing may be removed, moved or resized. For releases 1.0 and 2.2 the
+goals allow the pin's buffer and one buffer for each scan enable that the
+pin drives directly.
