@@ -417,4 +417,4 @@ worked with the timer on the three released layouts (run 025).
      - high
      - ``shift`` leaves ``scan_en`` free. An ECO on each release's routed database puts a buffer on the pin and a further buffer before any scan enable still short of hold (``flow/scripts/eco_scan_enable.tcl``), with a sign-off configuration of its own for each.
      - sign-off ``slack`` and ``electrical`` in ``shift`` at every corner, ``frozen`` and goals of the three new configurations; ``scripts/scan_enable_paths.tcl`` on the sign-off runs, which finds no path from ``scan_en`` under the old constraints and fails on the release 1.0 layout before the ECO
-     - open until run 025 is recorded
+     - passed: all three configurations give SIGNOFF PASS with ``scan_en`` hold +0.059, +0.060 and +0.057 ns at fast, and the path report fails on the release 1.0 layout before the ECO (run 025)

@@ -159,6 +159,39 @@ scan shift): ``ci: 10 passed, 0 failed``. The floorplan check's
 ``scan_enable_tree`` reads 7,596 test enables, 23 levels and fanout up to
 8 (1.0), 7,600, 24 and 8 (1.1), and 7,600, 31 and 8 (2.2).
 
+Release run
+-----------
+
+``make signoff RELEASE=--release`` in a clean clone of commit 76fcfe7 in
+``/var/cache/madrone_tcd/rel23``, 07:04 to 08:38 (94 minutes, nothing else
+running but short timing queries), rebuilt the three releases from
+synthesis, applied both ECOs and signed them off with the release bars
+(main DRC rules): ``ci: 40 passed, 0 failed``. The final DEFs equal those
+of the whole runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - final DEF (sha256, first 16)
+   * - ``signoff/madrone_tcd_scan.toml`` (release 1.0)
+     - SIGNOFF PASS madrone_tcd-scan: 31 passed
+     - c78670fcae9a479f
+   * - ``signoff/madrone_tcd_eco_scan.toml`` (release 1.1)
+     - SIGNOFF PASS madrone_tcd-eco-scan: 31 passed
+     - e68a43f3b3dc95fd
+   * - ``signoff/madrone_tcd_140_scan.toml`` (release 2.2)
+     - SIGNOFF PASS madrone_tcd_140-scan: 31 passed
+     - 834a4f4a685728c9
+
+The ``record`` check passed in each, against the rows that the whole runs
+wrote. The grade's earlier configuration passed ``--only frozen``
+(``grade-frozen``), and ``scan-enable-paths`` passed all 24 sessions. The
+proofs passed in 1,091 s and their bad inputs failed as they must in
+223 s. The mutant draws left the survivors of runs/024 (93 and 99 in
+releases 1.0 and 1.1, 93 in 2.2).
+
 What was not checked
 --------------------
 

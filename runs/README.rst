@@ -236,7 +236,7 @@ otherwise; an empty cell was not measured in that run.
      - 815,371 (2.2)
    * - `025 <025_scan_enable_timing.rst>`_
      - 0952dc6
-     - ``scan_en`` freed in shift: no path from it under the earlier constraints, then a pin with no buffer on all three layouts and -0.047 ns of fast hold (1.0, 1.1); port buffer ECO on the three routed databases, whole sign-off runs PASS for all three
+     - ``scan_en`` freed in shift: no path from it under the earlier constraints, then a pin with no buffer on all three layouts and -0.047 ns of fast hold (1.0, 1.1); port buffer ECO on the three routed databases; whole runs and the release-bar run from a clean clone of 76fcfe7 PASS for all three
      - +0.098 (2.2)
      - 0
      - +0.057 (2.2)
