@@ -192,6 +192,14 @@ proofs passed in 1,091 s and their bad inputs failed as they must in
 223 s. The mutant draws left the survivors of runs/024 (93 and 99 in
 releases 1.0 and 1.1, 93 in 2.2).
 
+CI
+--
+
+``.ci/run`` on a clean clone of the release commit f4e8706 with an empty
+HOME: ``ci: 13 passed, 0 failed`` in 272 s. CI's source checks and early
+sign-off use the earlier release 1.0 configuration, whose modes read the
+new constraints.
+
 What was not checked
 --------------------
 
